@@ -82,3 +82,9 @@ min = 1.0
 [[goal]]
 figure = "macro_area_um2"
 min = 1500000
+
+# outline fixed at RTL freeze: about 1.6:1 at 53% utilization, a die of about 4.36 mm2
+[[goal]]
+figure = "die_area_um2"
+min = 4330000
+max = 4400000
