@@ -29,14 +29,15 @@ export CORNERS = slow fast
 # Floorplan
 #
 
-# The core holds the ten macros and the cell area expected after scan, clock
-# tree and repair at the target utilization and aspect ratio (width over
-# height). Replace PLANNED_CELL_AREA by the measured figure once a full pass
-# exists; the outline is then frozen.
-export PLANNED_CELL_AREA  ?= 710000
+# The outline is frozen at the RTL freeze, as fixed figures. The plan derives
+# it (Floorplan, outline): the ten macros and the planned cell area after
+# scan, clock tree and repair at the target utilization and aspect ratio
+# (width over height), the width in whole sites and the height in whole rows.
+# The floorplan check still compares the core with these planning figures.
+export PLANNED_CELL_AREA  = 710000
 export MACRO_AREA          = 1502119
-export TARGET_UTILIZATION ?= 0.53
-export TARGET_ASPECT      ?= 1.6
+export TARGET_UTILIZATION  = 0.53
+export TARGET_ASPECT       = 1.6
 
 # Rows start on a multiple of their height and sites on a multiple of their
 # width from the die origin, so the margins are whole rows and sites (which
@@ -45,19 +46,9 @@ export TARGET_ASPECT      ?= 1.6
 export CORE_MARGIN_X = 20.16
 export CORE_MARGIN_Y = 22.68
 
-CORE_SIZE := $(shell awk -v cells=$(PLANNED_CELL_AREA) -v macros=$(MACRO_AREA) \
-  -v util=$(TARGET_UTILIZATION) -v aspect=$(TARGET_ASPECT) 'BEGIN { \
-    area = (cells + macros) / util; \
-    width = int(sqrt(area * aspect) / 0.48 + 0.5) * 0.48; \
-    height = int(area / width / 3.78 + 0.5) * 3.78; \
-    printf "%.2f %.2f", width, height }')
-CORE_WIDTH  = $(word 1,$(CORE_SIZE))
-CORE_HEIGHT = $(word 2,$(CORE_SIZE))
-
-export CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN { \
-  printf "%.2f %.2f", $(CORE_MARGIN_X) + $(CORE_WIDTH), $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
-export DIE_AREA := 0 0 $(shell awk 'BEGIN { \
-  printf "%.2f %.2f", 2 * $(CORE_MARGIN_X) + $(CORE_WIDTH), 2 * $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
+# Frozen core 2,584.32 x 1,614.06 um inside a die of 2,624.64 x 1,659.42 um
+export CORE_AREA = 20.16 22.68 2604.48 1636.74
+export DIE_AREA  = 0 0 2624.64 1659.42
 
 export MAKE_TRACKS   = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
