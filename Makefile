@@ -148,14 +148,32 @@ FINAL_DEF     := $(PNR_ECO)/$(TOP).def
 FINAL_CHAINS  := $(PNR_RESULTS)/scan_chains.txt
 SPEF_DIR      := $(SIGNOFF_DIR)/$(TOP)/parasitics
 
+# The routed design's parasitics for the ECO stage come from sign-off's own extraction, so that the
+# ECO repairs what sign-off will read. Its folder is emptied by each run.
+ROUTED_SIGNOFF_DIR := $(SIGNOFF_DIR)/routed
+ROUTED_SPEF_DIR    := $(ROUTED_SIGNOFF_DIR)/parasitics
+
+.PHONY: routed-parasitics eco
+routed-parasitics:
+	@test -f $(PNR_FINAL)/$(TOP).def || { echo "no routed design: run make pnr-final first"; exit 1; }
+	signoff run $(CONFIG) -D layout=final -j $(SIGNOFF_CORES) --only parasitics --out $(ROUTED_SIGNOFF_DIR)
+	@ls $(ROUTED_SPEF_DIR)/*.spef > /dev/null || { echo "no parasitics in $(ROUTED_SPEF_DIR)"; exit 1; }
+
+eco: routed-parasitics
+	$(MAKE) --no-print-directory pnr-eco PNR_ECO_SPEF=$(abspath $(ROUTED_SPEF_DIR))
+
+# Flags of the whole sign-off run, such as --record or --release
+SIGNOFF_FLAGS ?=
+
 # Every part runs even when an earlier one fails; the target fails if any did.
 signoff: synth place
 	$(MAKE) --no-print-directory pnr-final
-	$(MAKE) --no-print-directory pnr-eco
+	$(MAKE) --no-print-directory eco
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	signoff run $(CONFIG) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(SIGNOFF_DIR)/$(TOP)-shift || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 FINAL_CHECKS := final-scan final-shift-hold final-scan-shift final-clock-tree final-hold-buffers \

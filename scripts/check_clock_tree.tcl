@@ -267,12 +267,78 @@ dict for {clock pins} $macro_latency {
   lappend shown "$clock macros" [spread $pins]
 }
 
+# Window by kind of pin: register clock pins alone, clock gate inputs and
+# SRAM clock pins, to tell the SRAMs' planned advance from imbalance
+set gate_latency {}
+foreach inst [get_cells -hierarchical *] {
+  set cell [$inst liberty_cell]
+  if {$cell eq "NULL" || $cell eq "" || ![string match "*lgcp*" [get_name $cell]]} continue
+  set pin [$inst find_pin CLK]
+  dict for {key arrival} [clock_arrivals $pin rise] {
+    set clock [lindex $key 0]
+    dict set gate_latency $clock [get_full_name $pin] [expr {$arrival - [dict get $origin $key]}]
+  }
+}
+dict for {clock pins} $latency {
+  set flops {}
+  dict for {name delay} $pins {
+    if {![dict exists $macro_latency $clock $name]} { lappend flops $name $delay }
+  }
+  if {[llength $flops]} { lappend shown "$clock flops" [spread $flops] }
+  if {[dict exists $gate_latency $clock]} {
+    lappend shown "$clock gates" [spread [dict get $gate_latency $clock]]
+  }
+}
+
+# Clock path of a sink back to its port: each driver with its master, place,
+# arrival at its output, fanout and the routed length of the net it drives
+proc trace_sink {name key} {
+  set pin [sta::find_pin $name]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  for {set level 0} {$level < 40} {incr level} {
+    set net [$pin net]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net] {
+      if {[get_property $candidate direction] eq "output"} { set driver $candidate }
+    }
+    set db_net [sta::sta_to_db_net $net]
+    set wire [$db_net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+    set fanout [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
+    if {$driver eq ""} {
+      lappend lines [format "    port %-44s fanout %4d wire %7.1f um" [get_name $net] $fanout $length]
+      break
+    }
+    set inst [$driver instance]
+    set db_inst [sta::sta_to_db_inst $inst]
+    lassign [$db_inst getLocation] x y
+    set arrivals [clock_arrivals $driver rise]
+    set arrival [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] - [dict get $::origin $key] : -1}]
+    lappend lines [format "    %-44s %-22s at %7.1f %7.1f  %6.3f ns  fanout %4d wire %7.1f um" \
+      [get_full_name $inst] [get_name [$inst liberty_cell]] [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] $arrival $fanout $length]
+    set next ""
+    foreach input [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+      set found [clock_arrivals $input rise]
+      if {[dict exists $found $key] && ($next eq "" || [dict get $found $key] > [lindex $next 1])} {
+        set next [list $input [dict get $found $key]]
+      }
+    }
+    if {$next eq ""} break
+    set pin [lindex $next 0]
+  }
+  return [join $lines "\n"]
+}
+
 set misses {}
 set figures {}
 foreach {clock figure} $shown {
   lassign $figure count insertion earliest skew latest_pin earliest_pin
   puts [format "%-18s %7d %10.3f %10.3f %8.3f  %s, %s" $clock $count $insertion $earliest $skew $latest_pin $earliest_pin]
-  if {[string match "* macros" $clock]} continue
+  if {[string match "* macros" $clock] || [string match "* flops" $clock] || [string match "* gates" $clock]} continue
   lappend figures [format "%s %.3f/%.3f" $clock $insertion $skew]
   if {$insertion > $max_insertion} {
     lappend misses [format "%s insertion %.3f ns over %.1f" $clock $insertion $max_insertion]
@@ -280,6 +346,15 @@ foreach {clock figure} $shown {
   if {$skew > $max_skew} {
     lappend misses [format "%s skew %.3f ns over %.1f" $clock $skew $max_skew]
   }
+}
+
+foreach {clock figure} $rows {
+  if {$clock eq "together" || ![dict exists $origin "$clock ^"]} continue
+  lassign $figure count insertion earliest skew latest_pin earliest_pin
+  puts "$clock latest sink $latest_pin"
+  puts [trace_sink $latest_pin "$clock ^"]
+  puts "$clock earliest sink $earliest_pin"
+  puts [trace_sink $earliest_pin "$clock ^"]
 }
 
 set text "insertion/skew ns [join $figures {, }]"
