@@ -7,6 +7,9 @@ TOP    := fbrx_align
 BUILD  ?= build
 CONFIG := signoff/$(TOP).toml
 
+# Sign-off reads the layout below BUILD
+SIGNOFF_RUN = signoff run $(CONFIG) -D build=$(BUILD)
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -108,11 +111,11 @@ SIGNOFF_CORES ?= 4
 BENCH_CHECKS  ?= lock,design,bench
 
 bench-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF_RUN) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/bench
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF_RUN) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
 # The project's own checks, each also run on its planted faults
 CHECKS := scan-shares scan-chains shift-hold scan-faults pnr-check pnr-check-faults layout-targets
@@ -156,7 +159,7 @@ ROUTED_SPEF_DIR    := $(ROUTED_SIGNOFF_DIR)/parasitics
 .PHONY: routed-parasitics eco
 routed-parasitics:
 	@test -f $(PNR_FINAL)/$(TOP).def || { echo "no routed design: run make pnr-final first"; exit 1; }
-	signoff run $(CONFIG) -D layout=final -j $(SIGNOFF_CORES) --only parasitics --out $(ROUTED_SIGNOFF_DIR)
+	$(SIGNOFF_RUN) -D layout=final -j $(SIGNOFF_CORES) --only parasitics --out $(ROUTED_SIGNOFF_DIR)
 	@ls $(ROUTED_SPEF_DIR)/*.spef > /dev/null || { echo "no parasitics in $(ROUTED_SPEF_DIR)"; exit 1; }
 
 eco: routed-parasitics
@@ -170,10 +173,9 @@ signoff: synth place
 	$(MAKE) --no-print-directory pnr-final
 	$(MAKE) --no-print-directory eco
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
-	signoff run $(CONFIG) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(SIGNOFF_DIR)/$(TOP)-shift || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(SIGNOFF_RUN) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(SIGNOFF_DIR)/$(TOP)-shift || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 FINAL_CHECKS := final-scan final-shift-hold final-scan-shift final-clock-tree final-hold-buffers \

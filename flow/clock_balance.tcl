@@ -1,10 +1,11 @@
 # Clock tree balance, on wires estimated from global routes at the slow corner
 
-# Two steps close the gaps that the tree's shape leaves. Roots whose sinks
+# Three steps close the gaps that the tree's shape leaves. Roots whose sinks
 # come early get delay cells ahead of the mux's functional input (A0), which
-# the shift path through the stagger cells bypasses. Then leaf buffers whose
-# clock gates come early are made smaller, down to the size that brings their
-# latest flop nearest the latest sink of the whole tree.
+# the shift path through the stagger cells bypasses. Leaves that drive SRAM or
+# flop clock pins themselves get delay cells ahead of their buffer. Then leaf
+# buffers whose clock gates come early are made smaller, down to the size
+# that brings their latest flop nearest the latest sink of the whole tree.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -85,7 +86,11 @@ proc root_leaves { root } {
       continue
     }
     foreach leaf [net_loads [output_net $trunk_inst]] {
-      lappend leaves [$leaf getInst]
+      set leaf_inst [$leaf getInst]
+      while { [regexp {_balance\d+$} [$leaf_inst getName]] } {
+        set leaf_inst [[lindex [net_loads [output_net $leaf_inst]] 0] getInst]
+      }
+      lappend leaves $leaf_inst
     }
   }
   return $leaves
@@ -105,16 +110,13 @@ foreach root $roots {
 }
 puts [format "Clock balance: latest sink at %.3f ns" $target]
 
-# Root delay: delay cells while the root stays within the target, then
-# buffers as a finer step. No root passes the target, since leaf buffers can
-# only be made slower.
-set steps [lmap name [list $::env(CLOCK_DELAY_CELL) $::env(CLOCK_TRIM_CELL)] { $db findMaster $name }]
-foreach root $roots {
-  set name "clk_tree_[regsub {^u_clk_mux_(.*)\.u_cell$} [$root getName] {\1}]"
-  set input [$root findITerm A0]
-  set latest [root_latest $root]
+# Delay cells and then buffers as a finer step ahead of an input pin, while
+# the latest sink below stays within the target. Returns the cells added.
+set ::clock_delay_steps [lmap name [list $::env(CLOCK_DELAY_CELL) $::env(CLOCK_TRIM_CELL)] { $db findMaster $name }]
+proc delay_ahead { input name latest_command target } {
+  set block [ord::get_db_block]
   set count 0
-  foreach master $steps {
+  foreach master $::clock_delay_steps {
     while { $count < $::env(CLOCK_DELAY_LIMIT) } {
       global_route -start_incremental
       set source [$input getNet]
@@ -128,8 +130,7 @@ foreach root $roots {
       global_route -end_incremental -allow_congestion
       estimate_parasitics -global_routing
 
-      set now [root_latest $root]
-      if { $now > $target } {
+      if { [{*}$latest_command] > $target } {
         global_route -start_incremental
         move_load $input $source
         odb::dbInst_destroy $cell
@@ -139,12 +140,53 @@ foreach root $roots {
         break
       }
       $cell setDoNotTouch 1
-      set latest $now
       incr count
     }
   }
-  puts [format "Clock balance: %-16s %d delay cells, latest sink at %.3f ns" $name $count $latest]
+  return $count
 }
+
+# Root delay, ahead of the mux's functional input. No root passes the
+# target, since leaf buffers can only be made slower.
+foreach root $roots {
+  set name "clk_tree_[regsub {^u_clk_mux_(.*)\.u_cell$} [$root getName] {\1}]"
+  set count [delay_ahead [$root findITerm A0] $name [list root_latest $root] $target]
+  puts [format "Clock balance: %-16s %d delay cells, latest sink at %.3f ns" $name $count \
+    [root_latest $root]]
+}
+
+set target 0.0
+foreach root $roots {
+  set target [expr { max($target, [root_latest $root]) }]
+}
+
+# Leaves that drive SRAM or flop clock pins themselves keep a strong buffer
+# for the clock slew limit, so they cannot be slowed by size. Without delay
+# ahead of them, their direct sinks ran up to 0.6 ns ahead of the latest
+# gated flop and set the skew alone. Delay cells bring the latest sink below
+# each such leaf to the target, which leaves the SRAM pins one clock gate
+# delay early, as planned.
+proc direct_leaf { leaf } {
+  foreach load [net_loads [output_net $leaf]] {
+    if { [[[$load getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL) } {
+      return 1
+    }
+  }
+  return 0
+}
+set delayed 0
+foreach root $roots {
+  foreach leaf [root_leaves $root] {
+    if { [direct_leaf $leaf] } {
+      set before [latest_below $leaf]
+      set count [delay_ahead [$leaf findITerm A] [$leaf getName] [list latest_below $leaf] $target]
+      puts [format "Clock balance: %-24s %d delay cells, latest sink from %.3f to %.3f ns" \
+        [$leaf getName] $count $before [latest_below $leaf]]
+      incr delayed $count
+    }
+  }
+}
+puts "Clock balance: $delayed delay cells ahead of leaves with direct sinks"
 
 set target 0.0
 foreach root $roots {
@@ -161,12 +203,7 @@ puts $report [format "%-24s %-14s %9s %9s" leaf size before after]
 set resized 0
 foreach root $roots {
   foreach leaf [root_leaves $root] {
-    set choices $sizes
-    foreach load [net_loads [output_net $leaf]] {
-      if { [[[$load getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL) } {
-        set choices $direct_sizes
-      }
-    }
+    set choices [expr { [direct_leaf $leaf] ? $direct_sizes : $sizes }]
 
     set before [latest_below $leaf]
     set kept [$leaf getMaster]

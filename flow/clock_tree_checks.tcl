@@ -2,7 +2,8 @@
 
 # Every register and SRAM clock pin is walked back to its root mux. Between
 # the mux and a clock gate there may be at most two buffers, and below a gate
-# none. No net of the design, clock or scan enable included, may drive more
+# none. Balance delay cells ahead of a leaf buffer are no fanout level and
+# are not counted as buffers, but at most twice CLOCK_DELAY_LIMIT of them. No net of the design, clock or scan enable included, may drive more
 # than CLOCK_LEAF_SIZE inputs.
 
 set block [ord::get_db_block]
@@ -51,6 +52,7 @@ foreach inst [$block getInsts] {
     set buffers_below_gate 0
     set buffers_above_gate 0
     set gated 0
+    set delay_cells 0
     set net [$iterm getNet]
     set root ""
     for { set depth 0 } { $depth < 16 && $net ne "NULL" } { incr depth } {
@@ -66,6 +68,9 @@ foreach inst [$block getInsts] {
       if { [[$cell getMaster] getName] eq $::env(CLOCK_GATE_CELL) } {
         set gated 1
         set net [[$cell findITerm CLK] getNet]
+      } elseif { [regexp {_balance\d+$} [$cell getName]] } {
+        incr delay_cells
+        set net [[$cell findITerm A] getNet]
       } else {
         if { $gated } {
           incr buffers_above_gate
@@ -88,6 +93,9 @@ foreach inst [$block getInsts] {
       incr faults
     } elseif { !$gated && $buffers_below_gate > 2 } {
       puts "Clock pin $name has $buffers_below_gate buffers below $root"
+      incr faults
+    } elseif { $delay_cells > 2 * $::env(CLOCK_DELAY_LIMIT) } {
+      puts "Clock pin $name has $delay_cells delay cells below $root"
       incr faults
     }
   }

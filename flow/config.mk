@@ -180,9 +180,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # ECO on the routed design
 #
 
-# On sign-off's own parasitics a hold miss needs little margin, and a wide one
-# would pad hundreds of paths that already pass
-export ECO_HOLD_MARGIN = 0.02
+# On sign-off's own parasitics hold needs little margin, and a wide one would
+# pad hundreds of paths that already pass. Paths under the margin are padded
+# up to it, since the SRAM clock pins of the balanced tree come later and
+# leave their data inputs only 25 ps of hold at the fast corner.
+export ECO_HOLD_MARGIN = 0.05
 
 #
 # Finishing

@@ -59,7 +59,7 @@ repair_design
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup
 }
-if { [sta::worst_slack -min] < 0 } {
+if { [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN) } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 detailed_placement

@@ -291,11 +291,10 @@ dict for {clock pins} $latency {
 }
 
 # Clock path of a sink back to its port: each driver with its master, place,
-# arrival at its output, fanout and the routed length of the net it drives
+# arrival at its output, fanout and the distance to the next cell on the path
 proc trace_sink {name key} {
   set pin [sta::find_pin $name]
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set lines {}
   for {set level 0} {$level < 40} {incr level} {
     set net [$pin net]
@@ -304,22 +303,20 @@ proc trace_sink {name key} {
     foreach candidate [get_pins -quiet -of_objects $net] {
       if {[get_property $candidate direction] eq "output"} { set driver $candidate }
     }
-    set db_net [sta::sta_to_db_net $net]
-    set wire [$db_net getWire]
-    set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
     set fanout [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
     if {$driver eq ""} {
-      lappend lines [format "    port %-44s fanout %4d wire %7.1f um" [get_name $net] $fanout $length]
+      lappend lines [format "    port %-40s fanout %4d" [get_name $net] $fanout]
       break
     }
     set inst [$driver instance]
-    set db_inst [sta::sta_to_db_inst $inst]
-    lassign [$db_inst getLocation] x y
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] load_x load_y
+    set distance [expr {(abs($x - $load_x) + abs($y - $load_y)) / double($dbu)}]
     set arrivals [clock_arrivals $driver rise]
     set arrival [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] - [dict get $::origin $key] : -1}]
-    lappend lines [format "    %-44s %-22s at %7.1f %7.1f  %6.3f ns  fanout %4d wire %7.1f um" \
+    lappend lines [format "    %-44s %-22s at %7.1f %7.1f  %6.3f ns  fanout %4d  %7.1f um to next" \
       [get_full_name $inst] [get_name [$inst liberty_cell]] [expr {$x / double($dbu)}] \
-      [expr {$y / double($dbu)}] $arrival $fanout $length]
+      [expr {$y / double($dbu)}] $arrival $fanout $distance]
     set next ""
     foreach input [get_pins -quiet -of_objects $inst -filter "direction==input"] {
       set found [clock_arrivals $input rise]

@@ -15,11 +15,13 @@ window_from = "window_start_ns"
 window_to = "window_end_ns"
 # the layout read: eco, the final one, or final, the routed one ahead of the ECO stage
 layout = "eco"
+# the build folder, for make's BUILD
+build = "build"
 
 [files]
-synth = "build/synth/fbrx_align.v"
-def = "build/pnr/$layout/fbrx_align.def"
-gds = "build/pnr/$layout/fbrx_align.gds"
+synth = "$build/synth/fbrx_align.v"
+def = "$build/pnr/$layout/fbrx_align.def"
+gds = "$build/pnr/$layout/fbrx_align.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
