@@ -64,6 +64,7 @@
       "+test=core_reset",
       "+test=bus_reset",
       "+test=readback",
+      "+test=busy_bank",
       "+test=registers",
       "+test=shift"
     ]

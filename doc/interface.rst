@@ -545,6 +545,8 @@ of an earlier capture, or an undefined value after power-up.
 
 A read of bank ``b`` takes place in any core cycle in which bank ``b`` is not written. A capture writes each bank
 for at most 512 consecutive cycles, so a read waits at most 512 core cycles (4.5 us) on top of its own access.
+A read that waits takes the first core cycle after the bank's last write, which is the cycle in which that last pair
+appears on ``m_axis_pair``, and RVALID rises 6 or 7 core cycles later, depending on the phase of the bus clock.
 
 A read of the reference word of pair ``n`` keeps the observation half of the same SRAM word, tagged with ``n``. If
 the next capture-memory read is the observation word of pair ``n``, it returns the kept half without an SRAM access

@@ -23,11 +23,14 @@ synth = "$build/synth/fbrx_align.v"
 def = "$build/pnr/$layout/fbrx_align.def"
 gds = "$build/pnr/$layout/fbrx_align.gds"
 
+# Simulation models: the kit's behavioral cores behind wrappers of our own that assert the access rules
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # modes
 [[mode]]

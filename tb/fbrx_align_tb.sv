@@ -388,6 +388,7 @@ module fbrx_align_tb;
         repeat (16) @(negedge clk);
         rst_n = 1'b1;
         s_axil_aresetn = 1'b1;
+        port_conflict_check = 1'b1;
         repeat (16) @(negedge clk);
         tdata_may_reset = 1'b0;
         bus.monitor_enable = 1'b1;
@@ -1082,6 +1083,129 @@ module fbrx_align_tb;
         end
     endtask
 
+    // Reads of the bank that a capture is writing
+
+    // A read that waits on its bank takes the first core cycle after the bank's last write, which is the
+    // cycle in which the last pair appears on the stream. RVALID then rises 6 or 7 core cycles later, as the
+    // bus clock phase falls, and a read that took a later free cycle shows up as 8.
+    localparam int BUSY_ANSWER_CYCLES = 6;
+
+    longint read_answer_cycle = 0;
+    logic   last_rvalid = 1'b0;
+    int     busy_answers [2] = '{0, 0};
+
+    always @(negedge clk) begin
+        if (s_axil_rvalid === 1'b1 && last_rvalid !== 1'b1)
+            read_answer_cycle = core_cycle;
+        last_rvalid = s_axil_rvalid;
+    end
+
+    // Wait until the capture is well inside a bank, with the stream running
+    task automatic wait_inside_bank();
+        do
+            @(posedge clk);
+        while (capture_index % PAIRS_PER_BANK < 32 || capture_index % PAIRS_PER_BANK > 256 ||
+               core_cycle - last_pair_cycle > 1);
+    endtask
+
+    task automatic check_busy_read(int pair, bit observation, logic [31:0] expected, longint write_cycle,
+                                   logic [31:0] data, logic [1:0] resp, bit done, string what);
+        longint answer;
+        answer = read_answer_cycle - write_cycle;
+        if (!done || resp !== RESP_OKAY || data !== expected)
+            report_error($sformatf("%s: pair %0d %s word, answered %b, response %b, data %08h, expected %08h",
+                                   what, pair, observation ? "observation" : "reference", done, resp, data,
+                                   expected));
+        else if (answer < BUSY_ANSWER_CYCLES || answer > BUSY_ANSWER_CYCLES + 1)
+            report_error($sformatf("%s: pair %0d answered %0d core cycles after the last write of its bank",
+                                   what, pair, answer));
+        else
+            busy_answers[answer - BUSY_ANSWER_CYCLES]++;
+    endtask
+
+    task automatic test_busy_bank();
+        logic [31:0] data;
+        logic [1:0] resp;
+        bit done;
+        int start_cycle;
+
+        set_watchdog(40000);
+        reset_all();
+        stream_monitor_enable = 1'b1;
+        capture_tracking = 1'b1;
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_CONTINUOUS | CTRL_CAPTURE_START);
+        start_source(SOURCE_RANDOM);
+
+        // Capture 0 fills every bank, so a word ahead of capture 1 holds a known older pair
+        wait_for_pair(1, 16);
+
+        // The read waits until the capture leaves the bank. An observation gap of two cycles pauses the
+        // stream one cycle longer than a gap of one, which moves the bank's last write against the bus clock.
+        for (int attempt = 0; attempt < 8; attempt++) begin
+            int capture;
+            int bank;
+            int pair;
+            bit observation;
+            logic [31:0] expected;
+
+            @(posedge clk);
+            obs_enable = 1'b0;
+            repeat (1 + attempt % 2) @(posedge clk);
+            obs_enable = 1'b1;
+            repeat (40) @(posedge clk);
+            wait_inside_bank();
+
+            capture = capture_number;
+            bank = capture_index / PAIRS_PER_BANK;
+            pair = (attempt % 4 < 2) ? capture_index - 20 : bank * PAIRS_PER_BANK + 500;
+            observation = attempt % 2;
+            bus.start_read(pair_address(pair) + (observation ? 16'd4 : 16'd0), start_cycle);
+            bus.finish_read(data, resp, done, 600);
+            wait_for_pair(capture, bank * PAIRS_PER_BANK + PAIRS_PER_BANK - 1);
+            expected = captured_word(capture, pair, observation);
+            check_busy_read(pair, observation, expected,
+                            captured_cycle[capture % 4][bank * PAIRS_PER_BANK + PAIRS_PER_BANK - 1], data, resp,
+                            done, "read while the capture writes the bank");
+        end
+
+        // A reference gap stalls the capture inside the bank while the read waits. The read takes the
+        // first cycle of the stall, and a word that the capture has not reached still holds capture - 1.
+        for (int attempt = 0; attempt < 8; attempt++) begin
+            int capture;
+            int bank;
+            int pair;
+            bit observation;
+            bit ahead;
+            logic [31:0] expected;
+
+            wait_inside_bank();
+            capture = capture_number;
+            bank = capture_index / PAIRS_PER_BANK;
+            ahead = attempt % 4 < 2;
+            pair = ahead ? bank * PAIRS_PER_BANK + 400 + attempt : capture_index - 8;
+            observation = attempt % 2;
+            bus.start_read(pair_address(pair) + (observation ? 16'd4 : 16'd0), start_cycle);
+            bus.expect_no_response(4);
+            repeat (attempt % 2) @(posedge clk);
+            ref_enable = 1'b0;
+            @(posedge clk);
+            ref_enable = 1'b1;
+            bus.finish_read(data, resp, done, 100);
+            if (capture_number != capture || capture_index / PAIRS_PER_BANK != bank ||
+                capture_index % PAIRS_PER_BANK > 400)
+                report_error($sformatf("capture %0d left bank %0d before its reference gap", capture, bank));
+            expected = captured_word(ahead ? capture - 1 : capture, pair, observation);
+            check_busy_read(pair, observation, expected, last_pair_cycle, data, resp, done,
+                            ahead ? "read ahead of a stalled capture" : "read behind a stalled capture");
+            wait_for_pair(capture_number, capture_index);
+        end
+
+        // A read that takes a later free cycle is late in one bus clock phase only, so both must have come up
+        if (busy_answers[0] == 0 || busy_answers[1] == 0)
+            report_error($sformatf("waiting reads answered %0d and %0d times after %0d and %0d core cycles",
+                                   busy_answers[0], busy_answers[1], BUSY_ANSWER_CYCLES, BUSY_ANSWER_CYCLES + 1));
+    endtask
+
     // Core reset alone
 
     task automatic assert_core_reset();
@@ -1386,6 +1510,7 @@ module fbrx_align_tb;
         stop_clock(1'b1);
         test_mode = 1'b1;
         if (shift) begin
+            port_conflict_check = 1'b0;
             #(period_ns);
             scan_en = 1'b1;
         end
@@ -1558,6 +1683,7 @@ module fbrx_align_tb;
             "core_reset": test_core_reset();
             "bus_reset": test_bus_reset();
             "readback": test_readback();
+            "busy_bank": test_busy_bank();
             "registers": test_registers();
             "shift": test_shift();
             default: report_error($sformatf("unknown test '%s'", test_name));

@@ -51,6 +51,9 @@ package fbrx_tb_pkg;
     localparam logic [1:0] RESP_OKAY   = 2'b00;
     localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+    // Armed by the bench once the core reset has acted, and disarmed for scan shift
+    bit port_conflict_check = 1'b0;
+
     function automatic logic [15:0] eq_coef_address(int k);
         return REG_EQ_COEF + 16'(4 * k);
     endfunction
