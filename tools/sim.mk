@@ -4,16 +4,16 @@ SIM_BUILD   ?= build/tb
 SIM_THREADS ?= 4
 PDK_ROOT    ?= /opt/pdk
 
-SIM_TESTS     ?= workload gaps delay_ramp delay_min delay_max core_reset bus_reset readback registers shift
+SIM_TESTS     ?= workload gaps delay_ramp delay_min delay_max core_reset bus_reset readback busy_bank registers shift
 SIM_PERIOD_NS := 8.695
 
-# Kit models: FUNCTIONAL selects the behavioral SRAM core without timing checks
+# SRAM models: the kit's behavioral cores behind the project's wrappers with access checks
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_MODELS := \
-	$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(CELL_MODEL_DIR)/sg13g2_stdcell.v \
 	$(CELL_MODEL_DIR)/sg13g2_udp.v
@@ -24,7 +24,7 @@ SIM_RTL_FILES ?= $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
 SIM_RTL = $(patsubst rtl/%,$(SIM_RTL_DIR)/%,$(SIM_RTL_FILES))
 
 BENCH_FILES  := tb/fbrx_tb_pkg.sv tb/axil_master.sv tb/fbrx_align_tb.sv
-XCHECK_FILES := tb/reset_xcheck_tb.sv
+XCHECK_FILES := tb/fbrx_tb_pkg.sv tb/reset_xcheck_tb.sv
 
 # A run passes when its last line, Verilator's own lines aside, is BENCH PASS and nothing failed before
 define bench_verdict
