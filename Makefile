@@ -79,6 +79,9 @@ PLACED_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
 SCAN_SIM_DIR := $(BUILD)/scan-shift
 include tools/scan_sim.mk
 
+# Hand-off views of the final layout
+include tools/handoff.mk
+
 # Synthesis and equivalence rules
 include tools/tools.mk
 
@@ -176,6 +179,7 @@ signoff: synth place
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	$(SIGNOFF_RUN) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(SIGNOFF_DIR)/$(TOP)-shift || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 FINAL_CHECKS := final-scan final-shift-hold final-scan-shift final-clock-tree final-hold-buffers \
