@@ -182,11 +182,12 @@ pnr-clock-checks:
 	grep -m1 "faults in the clock tree" $(PNR_LOGS)/4_clock_checks_fault.log
 	grep "Clock tree checks:" $(PNR_LOGS)/4_clock_checks.log
 
-# Picture of the routed design
-pnr-layout-image: pnr-final
+# Picture of the final design, after the ECO stage
+pnr-layout-image:
 	@test -n "$(PNR_VIEWER)" || { echo "openroad is not installed"; exit 1; }
+	@test -f $(PNR_ECO)/fbrx_align.def || { echo "no final design: run make signoff or make eco first"; exit 1; }
 	mkdir -p $(PNR_FIGURES)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_FINAL)/fbrx_align.def LAYOUT_LEFS="$(PNR_LEFS)" \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_ECO)/fbrx_align.def LAYOUT_LEFS="$(PNR_LEFS)" \
 	  FIGURE_DIR=$(PNR_FIGURES) $(PNR_VIEWER) -no_init -threads $(PNR_THREADS) -exit \
 	  $(abspath flow/layout_image.tcl) > $(PNR_LOGS)/6_layout_image.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/6_layout_image.log; exit 1; }
