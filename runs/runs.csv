@@ -5,3 +5,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 04,working tree after 51c763a,sign-off (routed),+0.851,,-4.706,0,0,721844,48298,first whole sign-off: 24 checks pass; hold (shift scan-in and bus output) and clock slew and port buffers and structure fail
 05,736533d + dd1471d,sign-off (routed + ECO),+0.568,0,+0.053,0,0,731298,49039,one open item: clock-pin slew 216.8 ps on 2 pins at typical
 06,e0d0132 (RTL d10be23),sign-off (routed + ECO),+0.533,0,+0.036,0,0,729231,48915,every sign-off check passes; own clock skew check 0.612 ns at slow is open
+07,f83128b,"routed, timing checks (ECO)",+0.558,0,+0.045,0,0,,,clock tree delay cells ahead of leaves with direct sinks: skew at slow 0.612 to 0.393 ns
+08,f83128b,sign-off (make signoff from a clean checkout),+0.558,0,+0.045,0,0,730926,49027,SIGNOFF PASS on both configurations and every own check passes; figures recorded
