@@ -5,16 +5,26 @@ Design review
 The plan was reviewed against the requirements before design work started. Each case was worked through step by
 step, covering area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans and the design's own hazards. Only faults that could be shown with a failing case were kept. A
-second reading of the fixed plan found six more (R2-1 to R2-6). The specification contains every fix below. The
-RTL, constraints and flow settings carry all of them except the clock tree rules of rows 10 and 13, which wait for
-the tree.
+second reading of the fixed plan found six more (R2-1 to R2-6). The specification contains every fix below, and the
+RTL, constraints, flow settings and the built clock tree carry all of them. The clock tree rules of rows 10 and 13
+are built and measured in runs 07 and 08.
 
-The "covered by" column names the test or script that exercises each case. The bench runs are ``workload``,
-``gaps``, ``delay_ramp``, ``delay_min``, ``delay_max``, ``core_reset``, ``bus_reset``, ``readback``, ``registers``
-and ``shift`` (``make sim``), and the four-state reset check is ``make xcheck``. The five vector runs compare the
-RTL with vectors from the reference model, which stops with an error if data that was never received reaches a
-valid pair, an LMS update or a delay loop update. Where a row says that a check has not yet run on the final routed
-design, the paragraph after the table gives its result from run 06.
+The "covered by" column names the test or script that exercises each case and the run that shows it on the built
+design. Run 08 is the whole sign-off from a clean checkout, with the project's own checks on the final netlist and
+layout. The bench has eleven runs (``make sim``), which are ``workload``, ``gaps``, ``delay_ramp``, ``delay_min``,
+``delay_max``, ``core_reset``, ``bus_reset``, ``readback``, ``busy_bank``, ``registers`` and ``shift``. The
+four-state reset check is ``make xcheck``. The five vector runs compare the RTL with vectors from the reference
+model, which stops with an error if data that was never received reaches a valid pair, an LMS update or a delay loop
+update.
+
+The simulation models of both SRAMs are the kit's behavioral cores behind wrappers of our own (``tb/models/``) that
+assert the access rules, so every run and the gate-level simulations fail when a capture bank or a ring port is read
+in a cycle that writes it. They also fail when the two ring ports meet on a word that one of them writes. The bench
+arms that last rule once the core reset has acted and disarms it for scan shift, because the ring pointers hold
+arbitrary values until then.
+
+With these models and ``busy_bank``, the sign-off mutants check catches 30 of 30 and 20 of 20 drawn mutants, in a
+partial sign-off run on the commit that added them. Run 08, made before they came in, caught 29 of 30 and 19 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +42,8 @@ design, the paragraph after the table gives its result from run 06.
      - The capture stack goes to the south-east corner and the ring to the north-west corner. The datapath gets an
        L-shaped region of about 1.2 mm2 and the bus slave and stream a north-east band.
      - Floorplan check (``scripts/check_floorplan.py``) on the placed design. Density map at global placement
-       (``doc/figures/placement_density.png``, run 03).
+       (``doc/figures/placement_density.png``, run 03). Outline check on the routed design, core 2,584.32 x
+       1,614.06 um at 53.5% (run 08).
    * - 2
      - After an odd number of writes, ``rst_n`` alone cleared the core's copy of the request toggle, and the core
        replayed the last write on release. ``s_axil_aresetn`` alone wrote cleared holding registers into the core.
@@ -49,8 +60,9 @@ design, the paragraph after the table gives its result from run 06.
      - high
      - ``clk`` is held low for one full period before and after every change of ``scan_en``. The 35% rule applies
        to the shift edges, and the capture pulse is one edge.
-     - ``shift`` on the RTL. Scan shift simulation (``scripts/scan_shift_sim.py``) on the stitched netlist of
-       run 02, with slow-corner delays on the stagger cells. Not yet run on the final routed design.
+     - ``shift`` on the RTL. Scan shift simulation (``scripts/scan_shift_sim.py``) with slow-corner delays on
+       the stagger cells, on the stitched netlist of run 02 and on the final netlist, where it loads and unloads
+       all 12 chains (run 08).
    * - 4
      - Groups assigned unit by unit gave G0, G1 and G2 35.5%, 50% and 12.9% of the cells, and ``TAPS`` moves
        3,000 cells in or out of G1 alone.
@@ -58,16 +70,16 @@ design, the paragraph after the table gives its result from run 06.
      - Groups are chosen from the counted scan flops once ``TAPS`` is set, with 31.7% to 35% each. At
        ``TAPS = 2`` they hold 34.1%, 33.7% and 32.2% of the 4,458 scan flops.
      - Scan share and chain check (``scripts/check_scan.py``) on the synthesized and on the stitched netlist, and
-       the scan shift simulation, which saw the same shares on the three edges (run 02). Not yet run on the final
-       routed design.
+       the scan shift simulation, which saw the same shares on the three edges (run 02). Both give 34.1%, 33.7%
+       and 32.2% on the final netlist, with chains of 371 and 372 flops (run 08).
    * - 5
      - A 70 um channel less two 20 um halos left seven rows, which scan flops, multiplexers and tie cells filled to
        86% before any hold cell. A DOUT register pushed 330 um away exceeds the pin's 64 fF limit.
      - medium
      - Channels of 110 um, a 5 um halo on the pin edge, a few tie cells for all tied pins, and only the bank's
        DOUT, write data, address and control registers in a channel.
-     - Floorplan check (``scripts/check_floorplan.py``) and density map at global placement (run 03). Sign-off
-       timing runs per mode and corner (electrical limits), not yet run on the final routed design.
+     - Floorplan check (``scripts/check_floorplan.py``) and density map at global placement (run 03). Sign-off's
+       electrical and slack checks pass in every mode and corner on the routed design (run 08).
    * - 6
      - ``D`` acts through the ring in about 3 cycles and ``mu`` through the Farrow in 5 or more, so a step across
        an integer misaligned at least two pairs (an error of 0.54 of the signal at 10 MHz).
@@ -89,25 +101,27 @@ design, the paragraph after the table gives its result from run 06.
      - In ``test_mode`` each ``reset_sync`` passes its port straight through, and the tester holds both resets
        inactive in shift.
      - Shift hold proof (``scripts/prove_shift_hold.tcl``), which also lists the source of every reset pin, on the
-       stitched netlist of run 02. ``shift`` on the RTL. Sign-off timing runs per mode and corner, not yet run on
-       the final routed design.
+       stitched netlist of run 02 and the final netlist of run 08. ``shift`` on the RTL. Sign-off timing passes in
+       every mode and corner, with +0.105 ns of hold in shift mode at the fast corner (run 08).
    * - 9
      - ``s_axil_aclk`` lags ``clk`` by 0.17 to 0.35 ns plus wiring from the chip divider, while the SDC timed it in
        phase. A core-to-bus path with 0.1 ns of hold slack misses by about 0.07 ns in the chip.
      - medium
      - A source latency window of 0.1 to 0.6 ns on the bus clock, which the SDC declares on its own port, and
        the window stated in the integration notes.
-     - Sign-off timing runs in functional mode at both corners, not yet run on the final routed design.
+     - Sign-off timing in functional mode passes at every corner with the window in place, and hold keeps at
+       least +0.089 ns, at the fast corner (run 08).
    * - 10
      - SRAM address hold reaches 1.38 ns at the slow corner with a 0.6 ns clock slew. An early SRAM clock tap of
        0.8 ns would cover it but break the 0.6 ns skew limit once SRAM pins count.
      - medium
      - Skew is measured over every clock pin of the tree, SRAMs included. SRAM pins sit at the early end of the
        window and delay cells pay the rest of the hold.
-     - Clock insertion and skew check (``scripts/check_clock_tree.tcl``) and hold-buffer share check
-       (``scripts/check_hold_buffers.py``). Both are written and catch their planted faults, the clock check on
-       another design's routed layout. The block has no clock tree yet, and neither check is yet run on the final
-       routed design.
+     - Built. Clock insertion and skew check (``scripts/check_clock_tree.tcl``) over every clock pin, SRAMs
+       included, with 0.392 ns of skew at the slow corner (0.238 typical, 0.174 fast) and the SRAM pins at 1.778 to
+       1.873 ns, the early end of the window. Delay cells ahead of the leaves that drive SRAM or flop pins closed the
+       0.612 ns of run 06 (runs 07 and 08). Hold-buffer share check (``scripts/check_hold_buffers.py``), 4.71% of
+       the cell area (run 08). Both checks catch their planted faults.
    * - 11
      - Chains start in G2 and end in G0, so the scan port registers sit one or two stagger steps from the mean
        clock arrival, beyond the 600 ps port-register window at 20 ns.
@@ -126,13 +140,19 @@ design, the paragraph after the table gives its result from run 06.
        extra level costs about 0.3 ns against the 3.0 ns cap.
      - low
      - Each clock gate drives one leaf cluster of at most eight flops, with no buffer below it.
-     - Clock insertion and skew check (``scripts/check_clock_tree.tcl``), not yet run on the final routed design.
+     - Built, with clock gates cloned to leaf clusters of at most eight flops. Clock insertion and skew check
+       (``scripts/check_clock_tree.tcl``), with 2.169 ns of insertion at the slow corner (1.378 typical, 0.922
+       fast) against 3.0 ns (runs 07 and 08).
    * - R2-1
      - A bus read of the bank being written waited until the capture left that bank. If the samples stop during a
        capture, the capture never leaves it and the bus hangs.
      - high
      - The read is granted in any core cycle in which its bank is not written.
      - Fixed. ``readback`` reads the bank of a capture that stalls while the reference stream stops.
+       ``busy_bank`` reads the bank that a running capture is writing, both while the capture moves on to the next
+       bank and while a reference gap stalls it inside the bank. Each read must return the new word, or the
+       previous capture's word where the capture has not reached it yet. RVALID must rise 6 or 7 core cycles after
+       the bank's last write, so a read that misses the first free cycle fails.
    * - R2-2
      - Every integer step of ``D`` repeats or skips one sample in both paths, which corrupts the equalizer history
        and the captured sequence.
@@ -162,7 +182,8 @@ design, the paragraph after the table gives its result from run 06.
      - medium
      - All scan port delays in shift count from ``scan_clk`` at port ``clk``, and hold repair pads the scan-in
        paths into later groups. Every chain ends on a G0 flop, so ``scan_out`` launches on the undelayed clock.
-     - Fixed in the shift constraints. Sign-off timing runs in shift mode, not yet run on the final routed design.
+     - Fixed in the shift constraints. Sign-off timing in shift mode passes at every corner, and sign-off's clocks
+       check passes with the scan ports timed from port ``clk`` (run 08).
    * - R2-6
      - During continuous capture, reading the reference word and then the observation word of one pair can return
        halves of two different pairs, when the capture rewrites the word between the two reads.
@@ -171,11 +192,10 @@ design, the paragraph after the table gives its result from run 06.
        observation word returns it.
      - Fixed. ``readback``, which fails when the kept half is removed (planted fault ``kept_half.patch``).
 
-Since these rows were written, the whole flow and sign-off have run on the final routed design (run 06). There the
-sign-off timing runs pass in every mode at both corners (rows 5, 8, 9 and R2-5), the clock insertion check passes
-at every corner, the hold-buffer share is 4.51% (rows 10 and 13 in part), and the scan checks, the shift hold proof
-and the scan shift simulation pass on the final netlist. The skew part of row 10 is open: 0.612 ns at the slow
-corner against 0.6 ns, with the bank 0 SRAM clock pin as the earliest sink. No port register offset entry was needed
-for row 11, because sign-off's clocks check passes with the scan ports timed from port ``clk``. The ``workload`` and
-``registers`` runs cover the throughput and the register map rather than a finding, and are not listed against one
-except where named above.
+Every row is now closed on the built design. Run 08 passes every check of the sign-off command on both
+configurations, and every one of the project's own checks on the final netlist and layout. The skew of row 10 was
+the last item open. It stood at 0.612 ns at the slow corner in run 06, because the leaves that drive SRAM and flop
+pins directly came early, and the delay cells ahead of those leaves brought it to 0.392 ns (runs 07 and 08). No port
+register offset entry was needed for row 11, because sign-off's clocks check passes with the scan ports timed from
+port ``clk``. The ``workload`` and ``registers`` runs cover the throughput and the register map rather than a
+finding, and are not listed against one except where named above.

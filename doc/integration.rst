@@ -2,7 +2,7 @@
 fbrx_align integration notes
 =============================
 
-fbrx_align is delivered as one flat hard block in IHP SG13G2. The planned core is 2,584.32 by 1,614.06 um in a die
+fbrx_align is delivered as one flat hard block in IHP SG13G2. The core is 2,584.32 by 1,614.06 um in a die
 of 2,624.64 by 1,659.42 um. The reference stream enters on the west edge, the observation stream on the south edge
 and the aligned pairs leave on the east edge. Clock, resets, AXI4-Lite and scan are on the north edge. The ports
 and registers are specified in *fbrx_align interface*, and the design itself in *fbrx_align specification*.
@@ -34,9 +34,48 @@ phase of the pair is stated to the sign-off command in the sign-off configuratio
 ``s_axil_aclk`` as related clocks. If the chip's divider and wiring give a lag outside 0.1 to 0.6 ns, the block
 must be timed again with the new window before it can be used.
 
-The block's insertion delay is at most 3.0 ns (planned, measured on the final tree at every corner and given with
-the hand-off), with at most 0.6 ns of skew. The trees of the actuator and the coefficient estimator are balanced to
-it at the chip clock root.
+The block's insertion delay is at most 3.0 ns, with at most 0.6 ns of skew, in functional mode at every corner. The
+trees of the actuator and the coefficient estimator are balanced to it at the chip clock root. The figures below
+are measured from each clock port to every register and SRAM clock pin of the final layout, with sign-off's
+extracted parasitics and the constraints' derates (run 08). The bus clock's figures leave out its source latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``clk`` skew
+     - bus earliest
+     - bus latest
+     - bus skew
+   * - slow
+     - 1.778 ns
+     - 2.169 ns
+     - 0.392 ns
+     - 1.766 ns
+     - 2.109 ns
+     - 0.343 ns
+   * - typical
+     - 1.139 ns
+     - 1.378 ns
+     - 0.238 ns
+     - 1.114 ns
+     - 1.332 ns
+     - 0.219 ns
+   * - fast
+     - 0.749 ns
+     - 0.922 ns
+     - 0.174 ns
+     - 0.753 ns
+     - 0.895 ns
+     - 0.142 ns
+
+The earliest ``clk`` sinks are SRAM clock pins, which the tree places at the early end of the window. The hand-off
+folder repeats these figures in ``clock_tree.txt``, computed with the Liberty revision that the timing models use.
+The port budgets count from the mean arrival of each clock at the block's port registers, 1.905 ns for ``clk`` and
+2.268 ns for the bus clock at the slow corner (sign-off's clocks check, run 08, source latency included).
 
 
 Resets
@@ -66,6 +105,42 @@ every change of ``scan_en``. Shift runs at up to 50 MHz. The 12 chains hold 371 
 chain has its own ``scan_in`` and ``scan_out`` port. Every chain ends on a flop of the shift group G0, whose clock
 has no stagger step, so ``scan_out`` follows the tester's edge at ``clk`` by the insertion delay and a clock to
 output. ``scan_out`` is low outside test mode.
+
+Scan chain file
+---------------
+
+The chains are handed over in ``fbrx_align_scan_chains.txt``, which is written from the final netlist once the
+project's scan check has matched every chain against it. Lines that begin with ``#`` are comments. Each chain
+begins with a header line, followed by one line for each of its flops in shift order, so the first flop is the
+one that ``scan_in`` feeds and the last one drives ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Line
+     - Fields, separated by spaces
+   * - chain header
+     - the word ``chain``, the chain's index, its scan-in port, its scan-out port, its length in flops and the
+       shift groups that it passes through in shift order, separated by commas
+   * - flop
+     - the flop's position in the chain (0 next to ``scan_in``), its shift group (``G0``, ``G1`` or ``G2``) and its
+       instance name in the netlist
+
+For example, chain 8 holds 372 flops and runs from G2 through G1 into G0::
+
+   chain 8 scan_in[8] scan_out[8] 372 G2,G1,G0
+   0 G2 u_equalizer.history[32]$_DFF_PP0_
+   ...
+   371 G0 u_capture.captures_done[15]$_DFFE_PP0P_
+
+Instance names are written without the Verilog escape, so ``\u_capture.armed$_DFFE_PP0P_`` in the netlist
+reads ``u_capture.armed$_DFFE_PP0P_`` in the chain file. A bit shifted in at ``scan_in`` reaches position *k*
+after *k* + 1 rising edges of ``clk``. The flop at the last position drives ``scan_out`` through an AND gate
+with ``test_mode``, so its bit is at ``scan_out`` without a further edge. Every scan flop of the netlist is on
+one chain, and no chain runs from an earlier group into a later one. The scan shift simulation of the final
+netlist loads and unloads every chain, and the shares of flops that switch on each shift edge are 34.1%, 33.7%
+and 32.2% (run 08).
 
 
 Port budgets
@@ -133,11 +208,38 @@ VSS taps 8 um west of them.
 
 The specification's static IR limit is 2% per rail at 1.25 times the power of each mode's worst workload. The block
 holds its own drop to 1.6% at the workload's power, measured from its taps. Drops add through the hierarchy, so the
-chip grid's drop up to the taps needs its own share of the limit.
+chip grid's drop up to the taps needs its own share of the limit. Measured from the taps (run 08):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 20 22
+
+   * - Workload
+     - Power
+     - Drop VDD
+     - Drop VSS
+     - At 1.25 times the power
+   * - functional
+     - 55.00 mW
+     - 0.63% (7.57 mV)
+     - 0.62% (7.41 mV)
+     - 0.79% and 0.77%
+   * - shift
+     - 34.31 mW
+     - 0.386% (4.64 mV)
+     - 0.381% (4.57 mV)
+     - 0.48% and 0.48%
+
+At 1.25 times the functional power the block uses 0.79% of the 2% limit, which leaves 1.21% of the supply, about
+14.5 mV at 1.2 V, for the chip grid up to the taps. The worst drop lies near the middle of the core, around
+(1,076, 1,153) um.
 
 
 Hand-off
 ========
+
+``make handoff``, which ``make signoff`` runs last, writes every view into ``build/handoff`` from the final
+layout and the final sign-off run. ``MANIFEST.txt`` in that folder lists each file with its size.
 
 .. list-table::
    :header-rows: 1
@@ -145,23 +247,36 @@ Hand-off
 
    * - View
      - Contents
-   * - GDS
-     - final layout, merged with the cell and SRAM layouts
-   * - LEF
-     - abstract with the outline, pins, supply taps and obstructions
-   * - Liberty
-     - timing views of the block at the slow and fast corners
-   * - netlist
-     - final Verilog netlist with the scan chain definitions (for each chain its ports, its flops in shift order and
-       the group of each)
-   * - SPEF
-     - parasitics extracted from the final layout, at each corner
-   * - SDC
-     - one per mode, ``func``, ``shift`` and ``capture``
-   * - reports
-     - timing and IR reports for the functional and shift modes, the shift simulation, and the per-edge share of
-       scan flops measured on the final netlist
+   * - ``fbrx_align.gds``
+     - final layout, merged with the cell and SRAM layouts, the file that sign-off read
+   * - ``fbrx_align.lef``
+     - abstract with the outline, every signal pin on its edge and layer, VDD and VSS on TopMetal2 at the taps, and
+       obstructions per layer
+   * - ``fbrx_align_func_{slow,typ,fast}*.lib``
+     - timing models of functional mode at the slow, typical and fast corners, each written with one corner loaded
+       and from constraints without a driving cell
+   * - ``fbrx_align_shift_{slow,fast}*.lib``
+     - timing models of scan shift at the slow and fast corners
+   * - ``fbrx_align.v``
+     - final Verilog netlist, with scan
+   * - ``fbrx_align_scan_chains.txt``
+     - the chain file described under Test
+   * - ``fbrx_align_*.spef``
+     - parasitics of the final layout at each corner, from the final sign-off run's extraction
+   * - ``fbrx_align_{func,shift,capture}.sdc``
+     - constraints per mode written by the timer from ``constraints/``, self-contained, with a reason above every
+       exception
+   * - ``clock_tree.txt``
+     - earliest and latest insertion and the skew of ``clk`` and ``s_axil_aclk`` at every corner
+   * - ``timing.txt``, ``ir_drop.txt``
+     - worst setup and hold slack, TNS and worst paths per mode and corner, and the drop of both workloads
+   * - ``scan_shift.txt``
+     - the scan shift simulation of the final netlist and the share of scan flops that switch on each edge
+   * - ``arcs.txt``
+     - a few arcs of each timing model against the block's own timing at the same corner
 
-Two figures are still planned and will be replaced by measured ones with the hand-off. These are the outline
-(2,584.32 by 1,614.06 um from 0.71 mm2 of cells) and the insertion delay (3.0 ns at most). The tap count is set
-(``TAPS`` = 2, run 01), and the latency from a pair to ``m_axis_pair`` is two cycles in the RTL.
+The timing models and ``clock_tree.txt`` use the cells' Liberty revision that sign-off reads (0.1.3, from the
+layout flow's platform). The kit's newer revision 0.1.4 is slower on some paths. The block's constraints in the
+functional and capture modes count the port budgets from a register clock pin inside the block
+(``-reference_pin``), so the SDC serves the block's own netlist and not an abstract. The latency from a pair to
+``m_axis_pair`` is two cycles, and ``TAPS`` is 2 (run 01).

@@ -9,11 +9,11 @@ complex gain and shaped by an adaptive complex FIR equalizer. Three loops steer 
 equalizer from the error between the two paths. Aligned pairs are written into eight capture banks and leave on a
 stream at the same time.
 
-The block is one flat level in IHP SG13G2 with a 115 MHz core clock and ten SRAMs. It has 38,237 cells after
-synthesis (run 01) and 38,596 once the scan flops and port buffers are in at placement (run 03). Both input
-streams are sampled in every core cycle and every sample moves one register stage per cycle, so the throughput is
-one complex sample per cycle (115 MS/s) at any tap count. The ports and registers are specified in *fbrx_align
-interface*.
+The block is one flat level in IHP SG13G2 with a 115 MHz core clock and ten SRAMs. The signed-off RTL synthesizes
+to 38,669 cells (run 08). The routed design holds 49,027 placed cells with 730,926 um2 of cell area, once the scan
+flops, port buffers, clock tree and hold buffers are in (run 08). Both input streams are sampled in every core
+cycle and every sample moves one register stage per cycle, so the throughput is one complex sample per cycle
+(115 MS/s) at any tap count. The ports and registers are specified in *fbrx_align interface*.
 
 
 Units
@@ -104,6 +104,9 @@ once the first synthesis had counted every unit. At ``TAPS = 3`` the count was 4
 four 16 x 16 multipliers takes about 4,900 cells rather than the planned 3,000. ``TAPS`` is therefore 2, the
 smallest allowed value. The count stays 23% over the plan even there, within the specification's ceiling of 62,000
 cells. At ``TAPS = 2`` the block has 4,458 registers (4,780 at ``TAPS = 3``).
+
+The synthesis of the signed-off RTL in run 08 gave 38,669 cells at ``TAPS = 2``, 1% more than run 01. That run
+did not record the count per unit.
 
 The centre tap is ``mc = (TAPS - 1) / 2`` in integer division. At ``TAPS = 2`` it is 0, so tap 0 is the main tap
 and tap 1 takes the sample one cycle older. Every latency below is given in terms of ``mc``, with its value at
@@ -484,9 +487,10 @@ loop delays of 2 to 1,024 samples. With the fraction, ``L`` runs from 2.0 (W = 1
 
 The error loop is the tight one. With ``y`` registered in cycle 0, the error is registered in cycle 1, the complex
 product ``e * conj(u)`` takes cycles 2 and 3, the accumulation cycle 4, and the applied coefficient is loaded in
-cycle 5. That is five cycles against the specification's limit of six. We keep the spare cycle for a register stage
-that timing closure may need between the products and the accumulator. If it is used, the reference model and this
-table change together. The RTL carries an assertion on the five-cycle latency.
+cycle 5. That is five cycles against the specification's limit of six. We kept the spare cycle for a register stage
+that timing closure might need between the products and the accumulator. Timing closed without it (run 08), so the
+built loop takes five cycles. Should the stage ever be added, the reference model and this table change together.
+The RTL carries an assertion on the five-cycle latency.
 
 
 Resets
@@ -569,7 +573,8 @@ The tester follows this protocol:
    low. ``clk`` is held low for one full period (20 ns) before and after every change of ``scan_en``. The group
    multiplexers switch on ``scan_en``, and G2's clock falls two steps (about 4.8 ns at the slow corner) after
    ``clk``. Without the pause a change of ``scan_en`` in the low phase of ``clk`` could cut a delayed high phase and
-   give an extra or a double edge on G1 and G2.
+   give an extra or a double edge on G1 and G2. On the built tree G2's clock pins see the edge 6.06 ns after port
+   ``clk`` on average at the slow corner (run 08), well inside the 20 ns pause.
 2. Both resets are held inactive during shift. In test mode they reach the reset pins directly, so a reset pulse in
    shift would clear the chains.
 3. In shift, every edge of ``clk`` reaches G0, then G1 one step later, then G2 two steps later.
@@ -577,7 +582,8 @@ The tester follows this protocol:
    SRAM outputs capture whatever the disabled macros drive, so the pattern generator masks them.
 
 The bench run ``shift`` follows this protocol on the RTL through shift, one capture pulse and shift again. The scan
-shift simulation (``scripts/scan_shift_sim.py``) does the same on a stitched netlist.
+shift simulation (``scripts/scan_shift_sim.py``) does the same on a stitched netlist. On the final netlist it loads
+and unloads all 12 chains with no failed check (run 08).
 
 
 Floorplan
@@ -586,8 +592,9 @@ Floorplan
 Outline
 -------
 
-The macro figures in this section are read from the kit's LEF and slow-corner Liberty views. The cell area is still
-the planned one, and the outline is frozen only after the first full pass measures it.
+The macro figures in this section are read from the kit's LEF and slow-corner Liberty views. The outline was
+derived from the planned cell area below and frozen once the first full pass had measured the cells. The last
+column gives the built design.
 
 .. list-table::
    :header-rows: 1
@@ -595,23 +602,30 @@ the planned one, and the outline is frozen only after the first full pass measur
    * - Item
      - Size
      - Area
+     - Built (run 08)
    * - RM_IHPSG13_1P_512x64_c2_bm_bist, 8 off
      - 784.48 x 191.34 um
      - 8 x 0.1501 = 1.201 mm2
+     - as planned
    * - RM_IHPSG13_2P_512x32_c2_bm_bist, 2 off
      - 685.49 x 219.77 um
      - 2 x 0.1507 = 0.301 mm2
+     - as planned
    * - standard cells after scan, clock tree and repair (planned)
      -
      - 0.71 mm2
+     - 0.731 mm2 in 49,027 cells
    * - core at 53% utilization
      -
      - 2.212 / 0.53 = 4.17 mm2
+     - 4.171 mm2 at 53.5%
 
 At 1.6:1 a core of 4.17 mm2 is 2,584 by 1,615 um. The flow rounds the width to whole sites (0.48 um) and the height
 to whole rows (3.78 um), which gives 2,584.32 by 1,614.06 um (4.171 mm2, 53.0%). With margins of 20.16 and
-22.68 um for the supply pins the die is 2,624.64 by 1,659.42 um. That is the planned outline. At global placement
-the cells took 0.638 mm2, a utilization of 51.3% (run 03).
+22.68 um for the supply pins the die is 2,624.64 by 1,659.42 um (4.355 mm2). At global placement the cells took
+0.638 mm2, a utilization of 51.3% (run 03). The built design keeps this outline. Its core is 2,584.32 by
+1,614.06 um with an aspect of 1.601, its die 2,624.64 by 1,659.42 um, and the cells fill 53.5% of the core. That
+is 0.5 points over the 53.0% above, because the cells came to 0.731 mm2 rather than 0.71 (run 08).
 
 Blocks and regions
 ------------------
@@ -653,7 +667,8 @@ cycle. The pair stream and the readback leave the stack northward into the north
 The density map at global placement (``doc/figures/placement_density.png``, run 03) shows the stack in the
 south-east corner, the ring in the north-west corner and the cells spread over the L-shaped region and the
 north-east band. The estimated wiring density peaks at 117% in the channel between banks 0/1 and 4/5, and a trial
-global route found no real overflow (run 03).
+global route found no real overflow (run 03). The routed design has 2.85 m of wire with no router or DRC
+violations (run 08).
 
 Pins
 ----
@@ -677,12 +692,15 @@ An SRAM output goes straight into a register placed at its pins, with no logic i
 
 A signal wire carries about 0.17 fF/um, so 300 um of wire with one register input (about 55 fF) stays within the
 64 fF limit. DOUT therefore drives a single register within about 300 um, and any logic after DOUT fails. The same
-holds for the ring, whose read data is registered at the pins and only then multiplexed.
+holds for the ring, whose read data is registered at the pins and only then multiplexed. The read paths were not
+reported on their own in the built design. Every setup path in functional mode at the slow corner has at least
++0.558 ns of slack, and the worst one is a scan input path (run 08), so the read paths keep at least that.
 
 Each capture channel holds the registers of its bank: DOUT (64 flops), write data (64), address (9) and enable and
 write enable (2). That is 139 scan flops of 63.5 um2, about 8,800 um2 in 784 by 100 um (26 rows of 3.78 um), or
-11% before the hold buffers for the SRAM inputs. The readback multiplexer over the eight DOUT registers stays in
-``capture_ctrl``. Tied pins share a few tie cells rather than one a pin.
+11% before the hold buffers for the SRAM inputs. The fill of the channels in the built design, hold buffers
+included, was not measured. The readback multiplexer over the eight DOUT registers stays in ``capture_ctrl``. Tied
+pins share a few tie cells rather than one a pin.
 
 
 Clocking
@@ -708,11 +726,12 @@ Clocking
      - 20 ns (50 MHz)
      - shift, capture
    * - ``scan_g0``, ``scan_g1``, ``scan_g2``
-     - outputs of ``u_clk_mux_g0`` to ``u_clk_mux_g2``, once the clock tree is built
+     - outputs of ``u_clk_mux_g0`` to ``u_clk_mux_g2``, from the clock tree stage on
      - 20 ns
      - shift
 
-Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in every mode.
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in every mode. On the routed design the worst setup
+slack over every mode and corner is +0.558 ns and the worst hold slack +0.045 ns (run 08).
 
 Core tree
 ---------
@@ -720,9 +739,32 @@ Core tree
 The core tree starts at the centre of the north edge and passes the three group multiplexers (``u_clk_mux_g0`` to
 ``u_clk_mux_g2``), two levels of fanout-8 buffers and then the clock gates. A gate drives one leaf cluster of at
 most eight flops with no buffer below it, and gates are cloned where an enable covers more flops. The farthest
-sinks are about 2.9 mm from the root (1,292 um along the edge and 1,614 um down). We estimate 2.5 to 2.9 ns at the
+sinks are about 2.9 mm from the root (1,292 um along the edge and 1,614 um down). We estimated 2.5 to 2.9 ns at the
 slow corner for sinks 2.1 to 2.9 mm away, and every extra level costs about 0.3 ns, which is why no buffer is
-allowed below a gate. The tree is not built yet.
+allowed below a gate.
+
+The flow builds the tree with its own script ahead of the tree builder, which then only propagates the clocks. As
+built, the tree has these levels:
+
+* A port buffer (sg13g2_buf_16) at the ``clk`` pin drives the root multiplexers and the first stagger delay cell.
+* Each root multiplexer drives a trunk level of sg13g2_buf_16. A trunk buffer drives up to eight leaf buffers, and
+  a leaf buffer up to eight sinks, which are clock gates, SRAM clock pins and the few ungated flops.
+* The clock gates are cloned after global placement to leaf clusters of at most eight flops. A cluster is split
+  again while its flop pins and wire load the gate with more than 30 fF, which keeps the gate's edge near the
+  150 ps slew limit.
+
+The tree is then balanced on wires estimated from global routes at the slow corner, in three steps:
+
+1. Roots whose sinks come early get delay cells ahead of the multiplexer's functional input. The shift path enters
+   on the other input and does not see them.
+2. Leaves that drive SRAM or flop clock pins themselves get delay cells (sg13g2_dlygate4sd3_1, then sg13g2_buf_1
+   as the finer step) ahead of the leaf buffer, while the latest sink below stays within the tree's latest sink.
+3. Leaf buffers are sized from sg13g2_buf_8 down to sg13g2_buf_1, each to the size that brings its latest flop
+   nearest the tree's latest sink. A leaf with SRAM or flop pins of its own keeps sg13g2_buf_8 or sg13g2_buf_4 for
+   the clock slew limit (an sg13g2_buf_2 gave 217 ps at the typical corner in run 05).
+
+Step 2 came in with run 07. Without it the leaves that drive pins directly could not be slowed by size, and they
+left the skew at 0.612 ns at the slow corner (run 06).
 
 In functional mode, at every corner, insertion delay must be at most 3.0 ns and skew at most 0.6 ns, both measured
 over every clock pin of the tree, SRAMs included. SRAM clock pins are placed at the early end of the skew window.
@@ -730,7 +772,43 @@ That gives the read path time and pays part of the SRAM input hold, which reache
 slow edges. Delay cells on the SRAM inputs pay the rest, and hold buffers must stay under 8% of the cell area. The
 clock tree check (``scripts/check_clock_tree.tcl``) measures insertion delay and skew over every register, latch
 and SRAM clock pin of both trees, one corner at a time, and the hold-buffer check
-(``scripts/check_hold_buffers.py``) measures the share. Neither has run on this block yet.
+(``scripts/check_hold_buffers.py``) measures the share. On the final design, with sign-off's extraction, they give
+the figures below (run 08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion
+     - ``clk`` skew
+     - Bus clock insertion
+     - Bus clock skew
+   * - slow
+     - 2.169 ns
+     - 0.392 ns
+     - 2.109 ns
+     - 0.343 ns
+   * - typical
+     - 1.378 ns
+     - 0.238 ns
+     - 1.332 ns
+     - 0.219 ns
+   * - fast
+     - 0.922 ns
+     - 0.174 ns
+     - 0.895 ns
+     - 0.142 ns
+
+Insertion at the slow corner came out below the 2.5 to 2.9 ns estimate. At that corner the window splits into
+register pins at 1.858 to 2.169 ns, clock gate inputs at 1.631 to 1.898 ns and SRAM clock pins at 1.778 to
+1.873 ns, so the SRAM pins sit at the early end of the window as planned. The latest sink is a flop behind an
+sg13g2_buf_1 leaf (``u_capture.g_bank[0].wdata_q[48]``). Hold buffers take 4.71% of the cell area (2,444 cells),
+and the worst hold slack at an SRAM input is +0.089 ns, at the fast corner (run 08).
+
+The flow repairs hold with a margin of 0.1 ns on its own parasitic estimates. The ECO stage then reads sign-off's
+own extraction of the routed design and pads every path with less than 0.05 ns of hold slack up to 0.05 ns. We
+need it because the balanced tree brings the SRAM clock pins later, which left the SRAM data inputs 25 ps of hold at
+the fast corner before the ECO stage (run 07).
 
 Bus clock
 ---------
@@ -744,7 +822,8 @@ generated clock on that port would have no path from its master inside the block
 clock. Both clocks have a rising edge at time 0, so every path between the two domains is timed as a synchronous
 path and the bus-to-core handshake needs no synchronizer. The sign-off command learns the fixed phase of the pair
 from the sign-off configuration, which lists ``clk`` and ``s_axil_aclk`` as related clocks. The bus tree starts at
-``u_clk_mux_lite`` and is built to the same insertion delay as the core tree.
+``u_clk_mux_lite`` and is built to the same insertion delay as the core tree, with the same port buffer, trunk and
+leaf levels. At the slow corner it reaches 2.109 ns against the core tree's 2.169 ns (run 08).
 
 Shift stagger
 -------------
@@ -757,8 +836,44 @@ The arrival windows of successive groups must be at least 0.5 ns apart at every 
 the spread of arrivals within a group by 0.5 ns. At the slow corner the spread is within the 0.6 ns skew limit,
 which leaves 1.74 ns. If the tree scales between corners as the delay cells do (a factor of 2.3), the spread at the
 fast corner is about 0.26 ns and the separation about 0.77 ns. The scan shift simulation checks the 0.5 ns
-separation with slow-corner delays on the delay cells and group multiplexers but none on the tree, so the
-separation must still be confirmed on the built tree at every corner.
+separation with slow-corner delays on the delay cells and group multiplexers but none on the tree.
+
+On the built tree the separation comes from sign-off's clock arrivals in shift mode (run 08). The table gives the
+mean arrival of each group clock, counted from the edge at port ``clk``, and the distance between successive
+means. Within each group the port skew is at most 0.18 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_g0``
+     - ``scan_g1``
+     - ``scan_g2``
+     - G0 to G1
+     - G1 to G2
+   * - slow
+     - 1.895 ns
+     - 3.807 ns
+     - 6.056 ns
+     - 1.912 ns
+     - 2.249 ns
+   * - typical
+     - 1.197 ns
+     - 2.418 ns
+     - 3.835 ns
+     - 1.221 ns
+     - 1.417 ns
+   * - fast
+     - 0.789 ns
+     - 1.643 ns
+     - 2.612 ns
+     - 0.854 ns
+     - 0.969 ns
+
+The closest pair is G0 and G1 at the fast corner, 0.854 ns apart where the delay cells alone give a step of
+1.03 ns. The 0.5 ns separation therefore holds there as long as the arrivals within a group spread over less than
+0.35 ns. The full spread of every clock pin within a group in shift mode was not measured. The functional skew of
+0.174 ns at the fast corner does not bound it, because in shift G0 also holds the bus tree.
 
 
 Power grid
@@ -768,7 +883,8 @@ Metal1 rails follow the rows. Metal5 straps run east to west over every SRAM and
 pins (``VDDARRAY!`` is joined to VDD). TopMetal1 straps run north to south and TopMetal2 straps east to west. Each
 rail is fed at six points on TopMetal2, three on the north edge and three on the south edge, at one sixth, one half
 and five sixths of the die width, each over the nearest TopMetal1 strap of its rail. The integration notes give the
-pin positions.
+pin positions. The supply tap check finds six VDD and six VSS pins on the built design (run 08). A pin sits at most
+22.16 um from its point at a sixth, a half or five sixths of the width, since it moves to the nearest strap.
 
 The specification's limit is 2% per rail at 1.25 times the power of the worst workload. Since static drop scales
 with current, we hold it at 2% / 1.25 = 1.6% at the workload's own power, which is what sign-off measures. There
@@ -778,6 +894,24 @@ are two workloads.
   cycle.
 * The shift workload toggles half the scan data bits at 50 MHz. It runs as its own variant of the sign-off
   configuration.
+
+The built design stays well inside the limit on both workloads (run 08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Static drop, VDD
+     - Static drop, VSS
+   * - functional
+     - 55.00 mW
+     - 0.63%
+     - 0.62%
+   * - shift
+     - 34.31 mW
+     - 0.386%
+     - 0.381%
 
 
 Scan
@@ -813,8 +947,9 @@ The group of each unit is set in the top level. The bus side of ``lite_slave`` r
      - 1,434 (32.2%)
 
 The shares are those of run 02, and the counts per unit are as the scan share check (``scripts/check_scan.py``)
-lists them for the synthesized netlist. The first assignment, with the ring in G0 and the register file and delay
-loop in G1, gave 47.8%, 25.8% and 26.5% and failed the check (run 02).
+lists them for the synthesized netlist. The check gives the same shares on the final netlist (run 08). The first
+assignment, with the ring in G0 and the register file and delay loop in G1, gave 47.8%, 25.8% and 26.5% and failed
+the check (run 02).
 
 Each group must hold 31.7% to 35% of the scan flops. A group's flops switch on its own edge, so that share is also
 the share per edge, and the upper bound meets the specification's 35% per edge. The lower bound is one third less
@@ -827,7 +962,7 @@ Chains
 The flow orders the scan flops group by group, G2 first, then G1 and G0. Within a group it walks down one vertical
 strip and up the next, so that neighbours in a chain sit close, and it then cuts the sequence into 12 pieces of
 equal length. Chain lengths must be within 5% of one another, and after stitching they are 371 and 372 flops
-(run 02).
+(run 02). The final netlist keeps these lengths (run 08).
 
 * A chain runs only from a later group into an earlier one (G2 into G1, G1 into G0). That is safe for hold because
   the capturing flop's edge comes first, a step before the launch.
@@ -838,7 +973,7 @@ equal length. Chain lengths must be within 5% of one another, and after stitchin
 * Each ``scan_out`` is the AND of the last flop's output and ``test_mode``.
 
 The scan shift simulation of the stitched netlist saw 34.1%, 33.7% and 32.2% of the flops switch on the three
-edges (run 02).
+edges (run 02). On the final netlist it sees the same shares and loads and unloads all 12 chains (run 08).
 
 Shift-mode hold exception
 -------------------------
@@ -852,7 +987,8 @@ test mode, so no scan-data or reset pin is among these endpoints.
 
 The proof script (``scripts/prove_shift_hold.tcl``) lists every endpoint of those paths with its kind and the
 source of every reset pin, and it fails on anything else. On the stitched netlist of run 02 it listed 452
-endpoints, all scan-data, clock-gate enable or SRAM input pins.
+endpoints, all scan-data, clock-gate enable or SRAM input pins. It passes on the final netlist (run 08), though that
+run did not record the count of endpoints.
 
 Scan port timing
 ----------------
@@ -866,11 +1002,12 @@ register, which is why the port delays name the pin.
 The tester's edge is the real edge at ``clk``, and a G1 or G2 register meets the data one or two steps later. Timed
 from ``clk``, each chain head shows the hold shortfall that it has at the tester (its insertion delay and any
 stagger steps), and hold repair pads it. Setup keeps ample margin in the 20 ns period. Had the ports been timed on
-the group clocks, a hold violation of one or two steps would have been hidden.
+the group clocks, a hold violation of one or two steps would have been hidden. On the routed design the worst
+shift-mode slack is +7.318 ns for setup at the slow corner and +0.105 ns for hold at the fast corner (run 08).
 
 The chain heads in G1 and G2 sit one or two steps from the mean clock arrival. The sign-off configuration does not
-list any register as clocked apart for pin timing, and the sign-off clock checks have not run on a built tree, so it
-is still open whether these heads must be listed.
+list any register as clocked apart for pin timing. None needs to be, because sign-off's clocks check passes on the
+built tree with the scan ports timed from port ``clk`` (run 08).
 
 In capture mode every group takes ``clk`` itself, and the scan and functional pins are timed as tester pins against
 the mean arrival of ``scan_clk``.

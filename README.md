@@ -5,56 +5,64 @@ actuator, so that the coefficient estimator downstream receives matched pairs. T
 samples in a ring of two SRAMs, the observation is moved by fractions of a sample in a cubic Farrow resampler,
 scaled by a complex gain and shaped by an adaptive complex equalizer, and three loops steer these from the error
 between the two paths. Aligned pairs are written into eight capture SRAMs, read back over AXI4-Lite and streamed
-out on AXI4-Stream. It is one flat block in IHP SG13G2 at 115 MHz with about 38,500 cells, ten SRAMs and full
-scan in three staggered shift groups.
+out on AXI4-Stream. It is one flat block in IHP SG13G2 at 115 MHz with about 38,700 cells after synthesis, ten
+SRAMs and full scan in three staggered shift groups.
 
 <img src="doc/figures/layout.png" alt="routed layout" width="480">
 
 ## Targets and results
 
-Figures are from run 06 (`runs/r06_signoff.rst`): the whole sign-off of the routed design after the ECO stage,
-built from the RTL of commit `d10be23` by the flow of commit `e0d0132`, with the shift-mode power run and the
-project's own checks on the same layout.
+Figures are from run 08 (`runs/r08_clean_signoff.rst`): `make signoff` on a clean checkout of commit `f83128b`,
+which built the design from the RTL to GDS, ran the ECO stage on sign-off's own extraction, and then ran the whole
+sign-off, the shift-mode power run and the project's own checks on the final layout.
 
-| target | specification | measured (run 06) | status |
+| target | specification | measured (run 08) | status |
 |---|---|---|---|
-| core clock, setup in every mode at the slow and fast corners, 5% OCV, 260 ps uncertainty | 115 MHz (8.695 ns) | worst setup slack +0.533 ns (func, slow) | met |
-| hold in every mode at both corners, 50 ps uncertainty | slack >= 0 | worst hold slack +0.036 ns (func, fast) | met |
+| core clock, setup in every mode at the slow and fast corners, 5% OCV, 260 ps uncertainty | 115 MHz (8.695 ns) | worst setup slack +0.558 ns (func, slow) | met |
+| hold in every mode at both corners, 50 ps uncertainty | slack >= 0 | worst hold slack +0.045 ns (capture, fast) | met |
 | port budgets (reference 3.1, observation 4.35, pair stream 3.9, AXI4-Lite 8.7, scan 10 ns) | as stated | constrained, sdc and slack checks pass | met |
 | throughput | 1 complex sample per cycle | 1.0 sample per cycle (bench workload) | met |
-| clock insertion, functional, every corner, SRAM clock pins included | <= 3.0 ns | 2.193 ns slow, 1.406 typical, 0.935 fast | met |
-| clock skew, functional, every corner | <= 0.6 ns | 0.612 ns slow, 0.412 typical, 0.280 fast | **open** (12 ps over at the slow corner) |
-| clock-pin slew at the typical corner | <= 150 ps | sign-off clocks check passes | met |
-| hold buffers | < 8% of cell area | 4.51% | met |
-| outline | about 1.6:1 at 53% | core 2,584.32 x 1,614.06 um (1.601), 53.5% | met |
-| static IR drop, functional workload (1.6% at the workload's power) | <= 1.6% | 0.63% VDD, 0.62% VSS at 54.9 mW | met |
-| static IR drop, shift workload | <= 1.6% | 0.386% VDD, 0.381% VSS at 34.2 mW | met |
+| clock insertion, functional, every corner, SRAM clock pins included | <= 3.0 ns | 2.169 ns slow, 1.378 typical, 0.922 fast | met |
+| clock skew, functional, every corner | <= 0.6 ns | 0.392 ns slow, 0.238 typical, 0.174 fast | met |
+| clock-pin slew at the typical corner | <= 150 ps | 131 ps | met |
+| hold buffers | < 8% of cell area | 4.71% | met |
+| outline | about 1.6:1 at 53%, die 4.33 to 4.40 mm2 | core 2,584.32 x 1,614.06 um (1.601), 53.5%, die 4.355 mm2 | met |
+| static IR drop, functional workload (1.6% at the workload's power) | <= 1.6% | 0.63% VDD, 0.62% VSS at 55.0 mW | met |
+| static IR drop, shift workload | <= 1.6% | 0.386% VDD, 0.381% VSS at 34.3 mW | met |
 | scan | 12 chains, three groups, <= 35% per edge, lengths within 5% | 371 and 372 flops; 34.1%, 33.7%, 32.2% per edge (scan shift simulation of the final netlist) | met |
 | supply taps | three per rail on each of the north and south edges, TopMetal2 | 6 VDD and 6 VSS at 1/6, 1/2, 5/6 of the width | met |
 | layers | signals Metal1 to TopMetal1, supply up to TopMetal2 | routing check passes | met |
 | DRC and LVS (IHP decks, extra rules left out above 10,000 cells) | clean | DRC and LVS pass | met |
-| cells | about 31,000 (ceiling 62,000) | 38,669 after synthesis at TAPS = 2, 48,915 placed with scan, tree and repair | over the plan, within the ceiling |
+| cells | about 31,000 (ceiling 62,000) | 38,669 after synthesis at TAPS = 2, 49,027 placed with scan, tree and repair | over the plan, within the ceiling |
 
 ## What is closed and what is open
 
-The RTL is frozen at commit `d10be23`: later RTL changes need a reason from a report, a review or a failing
-test. The testbench passes all ten runs, catches 29 of 30 and 19 of 20 drawn mutants and covers over 90% of lines and
-branches. The routed design passes every check of the sign-off command (run 06: 28 checks pass, and the clocks check failed only on a stale pending row of run 05, now removed). One of the
-project's own checks misses: clock skew at the slow corner is 0.612 ns against 0.6 ns. It stands in
-`signoff/pending`, so the design is **not signed off**. The other own checks (scan shift simulation through every
-chain, scan shares and chain lengths, shift-hold proof, clock insertion, hold buffers, outline, supply taps,
-four-state reset check) pass on the final netlist.
+**Signed off.** Run 08 gives SIGNOFF PASS on `signoff/fbrx_align.toml` (29 checks pass, none fails) and on its
+shift variant (power and IR drop), and every one of the project's own checks passes on the final netlist and layout:
+scan shift simulation through every chain, scan shares and chain lengths, shift-hold proof, clock insertion and
+skew at every corner, hold buffers, outline, supply taps and the four-state reset check. `signoff/pending` is
+empty. The RTL is frozen at commit `d10be23`.
 
-Open items:
+The clock skew miss of run 06 (0.612 ns at the slow corner) was traced to the leaves that drive SRAM and flop clock
+pins directly, which the balance step could not slow; the tree now puts delay cells ahead of them
+(`runs/r07_clock_skew.rst`). The testbench's eleven runs catch 30 of 30 and 20 of 20 drawn mutants since the SRAM
+models assert their access rules and the `busy_bank` run was added, after run 08's commit.
 
-- Clock skew at the slow corner, 12 ps over: the earliest sink is capture bank 0's clock pin, which the plan puts at
-  the early end of the window. An ECO that delays that pin is the planned fix.
+Still open or weak:
+
 - The cell count is 23% above the plan's 31,000 even at the smallest allowed `TAPS` (run 01).
-- The final layout came from the make targets run stage by stage in the build folder (flow, sign-off slack for
-  parasitics, then the ECO stage on them); `make signoff` was not run end to end from a clean checkout.
+- Sign-off times the cells with the layout flow's Liberty (revision 0.1.3). Synthesis and the project's clock check
+  read the kit's revision 0.1.4, which is slower on some paths; the layout of run 06 timed flat with it kept about
+  +0.22 ns of setup and +0.01 ns of hold. Run 08's layout was not timed with 0.1.4.
+- Hold margin is thin: +0.045 ns at the fast corner in capture mode, +0.089 ns in functional mode.
 
-The hand-off views (GDS, LEF, Liberty per corner, netlist with the scan chain definitions, SPEF and SDC per mode)
-are the layout flow's outputs under `build/pnr`; the Makefile has no separate target that gathers them yet.
+## Hand-off
+
+`make handoff`, which `make signoff` runs last, writes the views into `build/handoff` from the final layout: the
+GDS, a LEF abstract, Liberty timing models of functional mode at the slow, typical and fast corners and of scan
+shift at the slow and fast corners, the final netlist with scan, the scan chain file, SPEF per corner, SDC per mode,
+the clock insertion figures, timing and IR reports for both modes, the scan shift results and a comparison of model
+arcs with the block's own timing. `doc/integration.rst` describes them.
 
 ## Layout of the repository
 
@@ -83,6 +91,12 @@ The test command, which CI runs, is:
 
 It runs the testbench with mutants through the sign-off command, synthesis, the flow through global placement,
 the equivalence checker on the placed netlist, the early sign-off on the placed design, the project's own checks
-and the four-state reset check. `make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole
-sign-off and the project's own checks on the routed design. `make sim` runs the bench in the simulator and
-`python3 model/gen_cases.py --check` checks the vectors against the model.
+and the four-state reset check.
+
+`make signoff` is the one way the signed-off layout is made. From a clean checkout it synthesizes, runs the flow to
+GDS, extracts the routed design with the sign-off command's parasitics check (`make eco`, into
+`build/signoff/routed`), runs the ECO stage on that extraction, and then runs the whole sign-off, the shift-mode
+power and drop, the project's own checks (`make final-checks`) and `make handoff`. It takes about an hour on ten
+threads. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
+applies the release bars. `make sim` runs the bench in the simulator and `python3 model/gen_cases.py --check`
+checks the vectors against the model.
