@@ -1003,7 +1003,8 @@ The tester's edge is the real edge at ``clk``, and a G1 or G2 register meets the
 from ``clk``, each chain head shows the hold shortfall that it has at the tester (its insertion delay and any
 stagger steps), and hold repair pads it. Setup keeps ample margin in the 20 ns period. Had the ports been timed on
 the group clocks, a hold violation of one or two steps would have been hidden. On the routed design the worst
-shift-mode slack is +7.318 ns for setup at the slow corner and +0.105 ns for hold at the fast corner (run 08).
+shift-mode slack is +5.319 ns for setup at the slow corner, at a chain end into ``scan_out``, and +0.105 ns for
+hold at the fast corner (run 08).
 
 The chain heads in G1 and G2 sit one or two steps from the mean clock arrival. The sign-off configuration does not
 list any register as clocked apart for pin timing. None needs to be, because sign-off's clocks check passes on the

@@ -58,7 +58,7 @@ after this commit and are judged in the release run. The record check wrote this
 Worst paths per mode and corner
 -------------------------------
 
-From sign-off's slack check (ns):
+From sign-off's slack check, register and output endpoints together (ns):
 
 ========  ========  =================================================================================
 mode      corner    worst setup, worst hold
@@ -66,9 +66,9 @@ mode      corner    worst setup, worst hold
 func      slow      +0.558 scan_in[11] to u_equalizer.history[18] (SCD); +0.216 u_ref_delay_line.ri[0] to u_ref_ring_lo A_DIN[0]
 func      typ       +2.434 s_axis_obs_tvalid to u_farrow.window[26]; +0.139 same SRAM input as slow
 func      fast      +3.026 s_axis_obs_tvalid to u_farrow.window[26]; +0.089 u_capture.g_bank[7].addr_q[0] to u_cap_bank7 A_ADDR[0]
-shift     slow      +7.318 scan_in[11] to u_equalizer.history[18]; +0.326 u_ref_delay_line.delayed[283] to delayed[289] (SCD)
-shift     typ       +8.272 scan_in[11] to u_equalizer.history[18]; +0.188 same as slow
-shift     fast      +8.796 scan_in[11] to u_equalizer.history[18]; +0.105 u_capture.g_bank[3].wdata_q[35] to wdata_q[37] (SCD)
+shift     slow      +5.319 u_capture.m_axis_pair_tdata[32] to scan_out[0]; +0.326 u_ref_delay_line.delayed[283] to delayed[289] (SCD)
+shift     typ       +7.059 same as slow; +0.188 same as slow
+shift     fast      +8.049 same as slow; +0.105 u_capture.g_bank[3].wdata_q[35] to wdata_q[37] (SCD)
 capture   slow      +1.369 scan_in[11] to u_equalizer.history[18]; +0.233 u_lite.w_data[14] to u_lite.cmd_wdata[14]
 capture   typ       +4.507 scan_in[11] to u_equalizer.history[18]; +0.110 u_lite.w_data[29] to u_lite.cmd_wdata[29]
 capture   fast      +6.235 scan_in[11] to u_equalizer.history[18]; +0.045 u_lite.w_data[29] to u_lite.cmd_wdata[29]
