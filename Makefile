@@ -182,6 +182,15 @@ signoff: synth place
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
+# Worst slack of the final layout with the kit's own cell Liberty, as figures only
+.PHONY: kit-timing
+kit-timing:
+	for mode in func shift capture; do for corner in slow fast; do \
+		spef=$$(ls $(SPEF_DIR)/$$corner*.spef | head -n 1); \
+		MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST) SPEF=$$spef \
+			sta -no_init -exit scripts/report_kit_timing.tcl | grep -A12 "^kit timing:" || exit 1; \
+	done; done
+
 FINAL_CHECKS := final-scan final-shift-hold final-scan-shift final-clock-tree final-hold-buffers \
 	final-outline final-taps xcheck
 

@@ -148,6 +148,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export FUNC_SDC_FILE         := $(SDC_FILE)
 export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/shift.sdc
+export CAPTURE_SDC_FILE       = $(PROJECT_DIR)/constraints/capture.sdc
 
 # Sign-off's extraction reads some long nets slower than the estimates, so
 # slew, load and setup are repaired with room to spare

@@ -1,10 +1,10 @@
-# Timing repair behind the built tree, functional and shift mode
+# Timing repair behind the built tree, functional, shift and capture mode
 
 source [file join [file dirname [info script]] timing_modes.tcl]
 estimate_parasitics -placement
 
-# Both modes are repaired together, so hold padding for shift is never taken
-# back by a functional repair and the other way round
+# The modes are repaired together, so hold padding for one is never taken
+# back by the repair of another
 report_worst_slack -min
 report_worst_slack -max
 repair_timing_helper

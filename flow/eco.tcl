@@ -11,7 +11,7 @@ foreach corner $::env(CORNERS) {
 read_db $::env(ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Both modes, as in the repair behind the tree
+# Every mode, as in the repair behind the tree
 source [file join [file dirname [info script]] timing_modes.tcl]
 
 # Parasitics: sign-off's own extraction, a file for each corner whose name
@@ -28,7 +28,7 @@ proc read_parasitics { spef_dir } {
       read_spef -corner $scene_name $::env(RESULTS_DIR)/6_eco.spef
       continue
     }
-    set corner [regsub {^shift_} $scene_name ""]
+    set corner [regsub {^(shift|capture)_} $scene_name ""]
     set files [glob -nocomplain [file join $spef_dir ${corner}*.spef]]
     if { [llength $files] != 1 } {
       error "Expected one parasitics file for corner $corner in $spef_dir, found [llength $files]"

@@ -1,4 +1,4 @@
-# Functional and shift mode behind the built tree, both timed at once
+# Functional, shift and capture mode behind the built tree, all timed at once
 
 # The constraints are read again now that the tree exists: port budgets then
 # count from the mean clock arrival, and the shift SDC creates its group
@@ -21,5 +21,14 @@ foreach corner $::env(CORNERS) {
   define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
 }
 source $::env(SHIFT_SDC_FILE)
+
+# Capture mode, at every corner. The bus-side registers and the core take
+# the scan clock together here, without the bus clock's source latency of at
+# least 0.1 ns, so hold into the core's command registers is tightest here.
+set_mode capture
+foreach corner $::env(CORNERS) {
+  define_scene capture_$corner -mode capture -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+source $::env(CAPTURE_SDC_FILE)
 
 set_mode func
