@@ -24,7 +24,7 @@ PNR_PLACE_SCRIPTS := $(addprefix flow/,keep_clock_cells.tcl scan_swap_hook.tcl s
   macros.tcl pins.tcl pdn.tcl supply_pins.tcl tracks.tcl routing_layers.tcl scan_stitch_hook.tcl \
   scan_stitch.tcl placement_checks.tcl clock_cluster.tcl clock_gate_clones.tcl)
 PNR_CTS_SCRIPTS   := $(addprefix flow/,clock_cluster.tcl clock_tree.tcl clock_balance.tcl \
-  timing_modes.tcl cts_repair.tcl clock_tree_checks.tcl) constraints/shift.sdc
+  timing_modes.tcl cts_repair.tcl clock_tree_checks.tcl) constraints/shift.sdc constraints/capture.sdc
 PNR_ROUTE_SCRIPTS := $(addprefix flow/,timing_modes.tcl)
 PNR_FINAL_SCRIPTS := $(addprefix flow/,write_def.tcl)
 
