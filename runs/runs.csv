@@ -7,3 +7,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 06,e0d0132 (RTL d10be23),sign-off (routed + ECO),+0.533,0,+0.036,0,0,729231,48915,every sign-off check passes; own clock skew check 0.612 ns at slow is open
 07,f83128b,"routed, timing checks (ECO)",+0.558,0,+0.045,0,0,,,clock tree delay cells ahead of leaves with direct sinks: skew at slow 0.612 to 0.393 ns
 08,f83128b,sign-off (make signoff from a clean checkout),+0.558,0,+0.045,0,0,730926,49027,SIGNOFF PASS on both configurations and every own check passes; figures recorded
+09,f737d56,"routed, timing checks (ECO)",+0.546,0,+0.089,0,0,,,capture mode joins the repair scenes: hold with the kit's Liberty 0.1.4 from -0.004 to +0.072 ns
