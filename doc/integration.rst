@@ -37,7 +37,8 @@ must be timed again with the new window before it can be used.
 The block's insertion delay is at most 3.0 ns, with at most 0.6 ns of skew, in functional mode at every corner. The
 trees of the actuator and the coefficient estimator are balanced to it at the chip clock root. The figures below
 are measured from each clock port to every register and SRAM clock pin of the final layout, with sign-off's
-extracted parasitics and the constraints' derates (run 08). The bus clock's figures leave out its source latency.
+extracted parasitics and the constraints' derates (run 10, release 1.0). The bus clock's figures leave out its
+source latency.
 
 .. list-table::
    :header-rows: 1
@@ -51,31 +52,31 @@ extracted parasitics and the constraints' derates (run 08). The bus clock's figu
      - bus latest
      - bus skew
    * - slow
-     - 1.778 ns
-     - 2.169 ns
-     - 0.392 ns
+     - 1.776 ns
+     - 2.173 ns
+     - 0.398 ns
      - 1.766 ns
-     - 2.109 ns
+     - 2.110 ns
      - 0.343 ns
    * - typical
      - 1.139 ns
-     - 1.378 ns
-     - 0.238 ns
-     - 1.114 ns
+     - 1.388 ns
+     - 0.249 ns
+     - 1.113 ns
      - 1.332 ns
      - 0.219 ns
    * - fast
-     - 0.749 ns
+     - 0.755 ns
      - 0.922 ns
-     - 0.174 ns
-     - 0.753 ns
+     - 0.167 ns
+     - 0.752 ns
      - 0.895 ns
      - 0.142 ns
 
 The earliest ``clk`` sinks are SRAM clock pins, which the tree places at the early end of the window. The hand-off
 folder repeats these figures in ``clock_tree.txt``, computed with the Liberty revision that the timing models use.
-The port budgets count from the mean arrival of each clock at the block's port registers, 1.905 ns for ``clk`` and
-2.268 ns for the bus clock at the slow corner (sign-off's clocks check, run 08, source latency included).
+The port budgets count from the mean arrival of each clock at the block's port registers, 1.908 ns for ``clk`` and
+2.270 ns for the bus clock at the slow corner (sign-off's clocks check, run 10, source latency included).
 
 
 Resets
@@ -140,7 +141,7 @@ after *k* + 1 rising edges of ``clk``. The flop at the last position drives ``sc
 with ``test_mode``, so its bit is at ``scan_out`` without a further edge. Every scan flop of the netlist is on
 one chain, and no chain runs from an earlier group into a later one. The scan shift simulation of the final
 netlist loads and unloads every chain, and the shares of flops that switch on each shift edge are 34.1%, 33.7%
-and 32.2% (run 08).
+and 32.2% (run 10).
 
 
 Port budgets
@@ -208,7 +209,7 @@ VSS taps 8 um west of them.
 
 The specification's static IR limit is 2% per rail at 1.25 times the power of each mode's worst workload. The block
 holds its own drop to 1.6% at the workload's power, measured from its taps. Drops add through the hierarchy, so the
-chip grid's drop up to the taps needs its own share of the limit. Measured from the taps (run 08):
+chip grid's drop up to the taps needs its own share of the limit. Measured from the taps (run 10):
 
 .. list-table::
    :header-rows: 1
@@ -220,14 +221,14 @@ chip grid's drop up to the taps needs its own share of the limit. Measured from 
      - Drop VSS
      - At 1.25 times the power
    * - functional
-     - 55.00 mW
-     - 0.63% (7.57 mV)
-     - 0.62% (7.41 mV)
+     - 55.06 mW
+     - 0.63% (7.59 mV)
+     - 0.62% (7.42 mV)
      - 0.79% and 0.77%
    * - shift
-     - 34.31 mW
-     - 0.386% (4.64 mV)
-     - 0.381% (4.57 mV)
+     - 34.35 mW
+     - 0.387% (4.64 mV)
+     - 0.381% (4.58 mV)
      - 0.48% and 0.48%
 
 At 1.25 times the functional power the block uses 0.79% of the 2% limit, which leaves 1.21% of the supply, about

@@ -808,7 +808,11 @@ and the worst hold slack at an SRAM input is +0.089 ns, at the fast corner (run 
 The flow repairs hold with a margin of 0.1 ns on its own parasitic estimates. The ECO stage then reads sign-off's
 own extraction of the routed design and pads every path with less than 0.05 ns of hold slack up to 0.05 ns. We
 need it because the balanced tree brings the SRAM clock pins later, which left the SRAM data inputs 25 ps of hold at
-the fast corner before the ECO stage (run 07).
+the fast corner before the ECO stage (run 07). Both repairs time the functional, shift and capture modes together
+at the slow and fast corners. Capture mode joined them in run 09: in that mode the bus-side registers and the core
+take the scan clock together, and the bus write data into the core's command registers kept only +0.045 ns of
+hold, which the kit's cell Liberty revision 0.1.4 turned into a 4 ps miss. The final figures are those of the
+release run (run 10).
 
 Bus clock
 ---------

@@ -143,7 +143,7 @@ export CLOCK_LEAF_BUFFER  = $(firstword $(CLOCK_LEAF_SIZES))
 export CLOCK_DIRECT_LEAF_SIZES = $(wordlist 1,2,$(CLOCK_LEAF_SIZES))
 
 # Port budgets follow the tree, so repair waits for the constraints to be
-# read again behind it, in both modes
+# read again behind it, in every mode
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export FUNC_SDC_FILE         := $(SDC_FILE)
@@ -170,7 +170,7 @@ export BUS_PORT_HOLD_MARGIN = 0.5
 # Routing
 #
 
-# Global routing repairs timing again, in both modes as behind the tree, so
+# Global routing repairs timing again, in every mode as behind the tree, so
 # that the shift-mode hold padding at the scan inputs stays
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/timing_modes.tcl
 

@@ -8,3 +8,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 07,f83128b,"routed, timing checks (ECO)",+0.558,0,+0.045,0,0,,,clock tree delay cells ahead of leaves with direct sinks: skew at slow 0.612 to 0.393 ns
 08,f83128b,sign-off (make signoff from a clean checkout),+0.558,0,+0.045,0,0,730926,49027,SIGNOFF PASS on both configurations and every own check passes; figures recorded
 09,f737d56,"routed, timing checks (ECO)",+0.546,0,+0.089,0,0,,,capture mode joins the repair scenes: hold with the kit's Liberty 0.1.4 from -0.004 to +0.072 ns
+10,f236bbf (record 41b0b86),release (make signoff from a fresh clone; signoff --release),+0.546,0,+0.089,0,0,735788,49607,release 1.0: SIGNOFF PASS with the release bars (30 passed) after the record was renewed from this layout
