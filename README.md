@@ -8,7 +8,7 @@ between the two paths. Aligned pairs are written into eight capture SRAMs, read 
 out on AXI4-Stream. It is one flat block in IHP SG13G2 at 115 MHz with about 38,700 cells after synthesis, ten
 SRAMs and full scan in three staggered shift groups.
 
-<img src="doc/figures/layout.png" alt="routed layout" width="480">
+<img src="doc/figures/layout.png" alt="routed layout of release 1.0 (run 10)" width="480">
 
 ## Targets and results
 
@@ -41,9 +41,10 @@ extraction, the whole sign-off, the shift-mode power run, the project's own chec
 ## What is closed and what is open
 
 **Signed off.** `signoff run signoff/fbrx_align.toml --release` gives `SIGNOFF PASS fbrx_align: 30 passed` on
-release 1.0 (run 10), with the record check comparing the layout with its recorded figures. The `make signoff` run of release 1.0 passed every check of the sign-off command but
-the record check, which compared the new layout with run 08's figures (the capture-mode repair moved the endpoints
-under exceptions by two); the record was renewed from this layout by the command itself. The shift variant (power
+release 1.0 (run 10), with the record check comparing the layout with its recorded figures. The `make signoff` run
+of release 1.0 passed every check of the sign-off command but the record check, which compared the new layout with
+run 08's figures (the capture-mode repair moved the endpoints under exceptions by two); the record was renewed from
+this layout by the command itself. The shift variant (power
 and IR drop) passes, and every one of the project's own checks passes on the final netlist and layout: scan shift
 simulation through every chain, scan shares and chain lengths, shift-hold proof, clock insertion and skew at every
 corner, hold buffers, outline, supply taps and the four-state reset check. `signoff/pending` is empty. The RTL is
