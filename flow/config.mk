@@ -12,7 +12,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 # The placement checks read the constraints again as written
 export CHECKED_SDC_FILES = $(SDC_FILE)
 
-# SRAM views, all from the PDK's SRAM library
+# SRAM views, all from the kit's SRAM library
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -21,6 +21,16 @@ export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gd
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Timing views: the kit's own cell Liberty and the kit's Liberty of both SRAMs at every corner,
+# the files that synthesis and sign-off read, in place of the flow platform's older copies. The
+# SRAMs' fast corner is the kit's -55 C view, the nearest to the cells' -40 C: the kit has no
+# -40 C SRAM view.
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES      = $(TYP_LIB_FILES)
 
 # The stock flow repairs one corner unless both are loaded
 export CORNERS = slow fast
