@@ -182,14 +182,57 @@ signoff: synth place
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
-# Worst slack of the final layout with the kit's own cell Liberty, as figures only
-.PHONY: kit-timing
-kit-timing:
-	for mode in func shift capture; do for corner in slow fast; do \
-		spef=$$(ls $(SPEF_DIR)/$$corner*.spef | head -n 1); \
-		MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST) SPEF=$$spef \
-			sta -no_init -exit scripts/report_kit_timing.tcl | grep -A12 "^kit timing:" || exit 1; \
-	done; done
+# The final layout timed on the layout flow platform's views, which sign-off of release 1.0 read, and on
+# the kit's own, one session for each revision, mode and corner; and what differs between the two sets of
+# views. Figures only, no verdict; measured again on every run (make -j runs the sessions side by side).
+VIEW_DIR        = $(BUILD)/view-compare
+VIEW_PLATFORM   = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEW_KIT        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VIEW_REVISIONS := platform kit
+VIEW_CORNERS   := slow typ fast
+view_cells  = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
+view_macros = $(patsubst fast_1p32V_m40C,fast_1p32V_m55C,$(call view_cells,$(1)))
+VIEW_TIMING  = $(foreach views,$(VIEW_REVISIONS),$(foreach mode,func shift capture,\
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/timing_$(views)_$(mode)_$(corner).txt)))
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/liberty_cells_$(corner).txt \
+	$(VIEW_DIR)/liberty_sram512x64_$(corner).txt)
+VIEW_LEF     = $(foreach lef,tech stdcell sram512x64,$(VIEW_DIR)/lef_$(lef).txt)
+
+.PHONY: view-compare
+view-compare: $(VIEW_TIMING) $(VIEW_LIBERTY) $(VIEW_LEF)
+	python3 scripts/compare_views.py paths $(VIEW_DIR) > $(VIEW_DIR)/paths.txt
+	python3 scripts/compare_views.py table $(VIEW_DIR) | tee $(VIEW_DIR)/table.txt
+	@echo "worst endpoints paired: $(VIEW_DIR)/paths.txt; views compared: $(VIEW_DIR)/{liberty,lef}_*.txt"
+
+# timing_VIEWS_MODE_CORNER.txt
+$(VIEW_DIR)/timing_%.txt: FORCE
+	@mkdir -p $(@D)
+	set -- $(subst _, ,$*); \
+	VIEWS=$$1 MODE=$$2 CORNER=$$3 NETLIST=$(FINAL_NETLIST) SPEF="$$(ls $(SPEF_DIR)/$$3_*.spef 2>/dev/null)" \
+	  PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PATHS=300 \
+	  sta -no_init -threads 4 -exit scripts/report_view_timing.tcl > $@.log 2>&1 \
+	  || { grep "^view timing" $@.log || tail -n 5 $@.log; exit 1; }
+	grep "^view " $@.log > $@
+
+$(VIEW_DIR)/liberty_cells_%.txt: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/compare_views.py liberty $(VIEW_PLATFORM)/lib/sg13g2_stdcell_$(call view_cells,$*).lib \
+	  $(VIEW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(call view_cells,$*).lib > $@
+
+$(VIEW_DIR)/liberty_sram512x64_%.txt: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/compare_views.py liberty \
+	  $(VIEW_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(call view_macros,$*).lib \
+	  $(VIEW_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(call view_macros,$*).lib > $@
+
+$(VIEW_DIR)/lef_tech.txt $(VIEW_DIR)/lef_stdcell.txt: $(VIEW_DIR)/lef_%.txt: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/compare_views.py lef $(VIEW_PLATFORM)/lef/sg13g2_$*.lef $(VIEW_KIT)/sg13g2_stdcell/lef/sg13g2_$*.lef > $@
+
+$(VIEW_DIR)/lef_sram512x64.txt: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/compare_views.py lef $(VIEW_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  $(VIEW_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef > $@
 
 FINAL_CHECKS := final-scan final-shift-hold final-scan-shift final-clock-tree final-hold-buffers \
 	final-outline final-taps xcheck
