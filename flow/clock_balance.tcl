@@ -195,7 +195,18 @@ foreach root $roots {
 
 # Leaf buffer sizes, weakest last. A leaf buffer that drives SRAM or flop
 # clock pins itself keeps to the sizes of CLOCK_DIRECT_LEAF_SIZES, which hold
-# those edges within the clock slew limit.
+# those edges within the clock slew limit. One that drives an SRAM clock pin
+# keeps the first size: those nets run long to the SRAM's pin edge, and the
+# global-route estimate read 0.40 ns of slew at such a pin where the routed
+# net with a sg13g2_buf_4 had 0.62 ns, over the SRAM's 0.595 ns.
+proc sram_leaf { leaf } {
+  foreach load [net_loads [output_net $leaf]] {
+    if { [[[$load getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
 set sizes [lmap name $::env(CLOCK_LEAF_SIZES) { $db findMaster $name }]
 set direct_sizes [lmap name $::env(CLOCK_DIRECT_LEAF_SIZES) { $db findMaster $name }]
 set report [open $::env(REPORTS_DIR)/4_clock_balance.rpt w]
@@ -204,6 +215,9 @@ set resized 0
 foreach root $roots {
   foreach leaf [root_leaves $root] {
     set choices [expr { [direct_leaf $leaf] ? $direct_sizes : $sizes }]
+    if { [sram_leaf $leaf] } {
+      set choices [lrange $sizes 0 0]
+    }
 
     set before [latest_below $leaf]
     set kept [$leaf getMaster]
