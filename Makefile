@@ -180,6 +180,7 @@ signoff: synth place
 	$(SIGNOFF_RUN) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(SIGNOFF_DIR)/$(TOP)-shift || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-faults || status=1; \
 	exit $$status
 
 # The final layout timed on the layout flow platform's views, which sign-off of release 1.0 read, and on

@@ -269,15 +269,194 @@ layout and the final sign-off run. ``MANIFEST.txt`` in that folder lists each fi
        exception
    * - ``clock_tree.txt``
      - earliest and latest insertion and the skew of ``clk`` and ``s_axil_aclk`` at every corner
-   * - ``timing.txt``, ``ir_drop.txt``
-     - worst setup and hold slack, TNS and worst paths per mode and corner, and the drop of both workloads
+   * - ``timing.txt``
+     - sign-off's worst setup and hold slack, TNS and worst endpoints per mode and corner, and the worst path
+       overall next to the worst register-to-register path of each
+   * - ``ir_drop.txt``
+     - the drop of both workloads
    * - ``scan_shift.txt``
      - the scan shift simulation of the final netlist and the share of scan flops that switch on each edge
    * - ``arcs.txt``
-     - a few arcs of each timing model against the block's own timing at the same corner
+     - every port group of every timing model against the block timed flat at the same corner
 
-The timing models and ``clock_tree.txt`` use the cells' Liberty revision that sign-off reads (0.1.3, from the
-layout flow's platform). The kit's newer revision 0.1.4 is slower on some paths. The block's constraints in the
-functional and capture modes count the port budgets from a register clock pin inside the block
-(``-reference_pin``), so the SDC serves the block's own netlist and not an abstract. The latency from a pair to
-``m_axis_pair`` is two cycles, and ``TAPS`` is 2 (run 01).
+The timing models, ``clock_tree.txt`` and the worst paths of ``timing.txt`` use the kit's cell Liberty, revision
+0.1.4, which synthesis, the layout flow and sign-off read. The block's constraints in the functional and capture
+modes count the port budgets from a register clock pin inside the block (``-reference_pin``), so the SDC serves the
+block's own netlist and not an abstract. The latency from a pair to ``m_axis_pair`` is two cycles, and ``TAPS`` is
+2 (run 01).
+
+``timing.txt`` times each mode and corner once more in OpenSTA, from the final netlist, sign-off's parasitics and
+the mode's hand-off SDC, and gives the worst path overall and the worst path from one register to another with
+startpoint, endpoint and slack. SRAMs count as registers here. The functional worst path at sign-off is a bound on
+``scan_in``, so the register-to-register row is the block's real functional margin. On run 10's layout with
+revision 0.1.4 it is 0.260 ns of setup at the slow corner, from ``u_lms.g_coef[0].applied[4]`` to
+``u_gain.product_ii[30]``. Sign-off read revision 0.1.3 in run 10 and found 0.703 ns on the same path.
+
+Timing models
+-------------
+
+Each model is one Liberty cell that the router writes from the final database at one corner, from the mode's
+hand-off SDC without its driving cells. Every clock-to-output arc has two timing groups, and the one with an
+``sdf_cond`` holds the early delays. The router's timer can treat the inputs of a gate that carry one signal as
+switching together, which sign-off's timer does not. It is set to treat them one at a time, because the group clock
+muxes, whose two inputs both carry ``clk``, would otherwise make every ``clk`` arc some 15 ps more pessimistic than
+sign-off at the slow corner.
+
+On-chip variation
+~~~~~~~~~~~~~~~~~
+
+The block is signed off with derates of 0.95 (early) and 1.05 (late) on every cell and net delay. To see where
+the model writer puts them, the functional slow model of run 10 was written three times from the same SDC, once
+with these derates, once without any and once with 0.90 and 1.10, and the tables were compared:
+
+* The clock-to-output tables, early and late, and the clock tree path tables are identical in all three. The
+  model's delays carry no derate.
+* The setup tables move by 0.09 to 0.51 ns and the hold tables by 0.13 to 0.31 ns between no derate and 5%, and by
+  about twice that at 10%. The minimum period and pulse width tables move too. The model's checks carry the block's
+  derates already.
+
+The chip therefore derates the model's delay arcs as those of a cell and leaves its checks alone. For an instance
+``u_fbrx_align`` of the model, in every mode:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 0.95 [get_cells u_fbrx_align]
+   set_timing_derate -late -cell_delay 1.05 [get_cells u_fbrx_align]
+   set_timing_derate -early -cell_check 1.0 [get_cells u_fbrx_align]
+   set_timing_derate -late -cell_check 1.0 [get_cells u_fbrx_align]
+
+An instance's derates take precedence over those of the design, so these lines hold where the chip derates its own
+cells by other factors. The chip may give the instance wider delay factors, and never narrower ones. Without the
+first two lines the model is optimistic by 5% of each delay, which in run 10's hand-off was 0.14 ns on ``clk`` to
+``m_axis_pair_tdata`` and 0.23 ns on ``s_axil_aclk`` to ``s_axil_rdata`` at the slow corner. The last two lines
+matter where the chip derates checks, since an early check derate below 1 would shrink the hold times, which are
+derated already, and make them optimistic.
+
+The models are left without derates on their delays. The router writes them that way, and a model that carried
+them would be derated a second time by any chip that derates its cells, or would need the chip to exempt it.
+
+Shift mode exceptions
+~~~~~~~~~~~~~~~~~~~~~
+
+The router leaves every exception with ``-to`` or ``-through`` out of a model, and the shift SDC has four. Two cut
+hold between the group clocks inside the block and touch no port. The other two bound the functional outputs to one
+scan period and take away their hold requirement, because nothing samples those outputs in shift. A model cannot
+carry either one, since its outputs have delay arcs and no requirement, so in shift mode the chip adds:
+
+.. code-block:: tcl
+
+   set fbrx_outputs [get_pins {u_fbrx_align/m_axis_pair_* u_fbrx_align/s_axil_awready
+       u_fbrx_align/s_axil_wready u_fbrx_align/s_axil_bresp* u_fbrx_align/s_axil_bvalid
+       u_fbrx_align/s_axil_arready u_fbrx_align/s_axil_rdata* u_fbrx_align/s_axil_rresp*
+       u_fbrx_align/s_axil_rvalid}]
+   set_max_delay -ignore_clock_latency 20 -through $fbrx_outputs
+   set_false_path -hold -through $fbrx_outputs
+
+The bound covers the path from the block's register to the chip's, so it is at least as tight as the block's own
+bound to the port. Without these lines the chip times those paths against the scan clock like any other, which is
+tighter still and may report hold misses on paths that carry no test data. None of the four lies on a path from
+``scan_in`` or to ``scan_out``, so the scan arcs of the shift models are complete. The exceptions of the functional
+inputs start at the ports and are kept, so those inputs have a setup arc for their 20 ns bound and no hold arc.
+
+Arc comparison
+~~~~~~~~~~~~~~
+
+``arcs.txt`` times every model as the chip will and compares it with the block timed flat by OpenSTA, from the
+final netlist and sign-off's parasitics at the same corner. Both sides have the hand-off SDC's clocks on ports,
+case settings and output loads, with ideal input slews and no clock uncertainty. The flat side has the block's
+derates. The model side is the model in a wrapper with the chip's commands above, the shift ones in the shift
+models. Every bit of every port in the groups below is timed on its own with a zero port delay, inputs for setup
+and hold, outputs for their late and early delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 16 24
+
+   * - Group
+     - Ports
+     - Clock
+     - Models
+   * - reference
+     - ``s_axis_ref_*``
+     - ``clk``
+     - functional
+   * - observation
+     - ``s_axis_obs_*``
+     - ``clk``
+     - functional
+   * - pairs
+     - ``m_axis_pair_*``
+     - ``clk``
+     - functional
+   * - bus
+     - ``s_axil_*`` but the clock and ``s_axil_aresetn``
+     - ``s_axil_aclk``
+     - functional
+   * - scan
+     - ``scan_in*``, ``scan_out*``
+     - ``clk``
+     - shift
+
+The resets carry bounds in every mode and are not compared. The margin of a bit is the model's late delay, setup
+or hold less the block's, or the block's early delay less the model's, so a negative margin is optimistic. The
+comparison fails on a margin below -0.021 ns, on a bit that is timed on one side only, on a line that cannot be
+read and on a bit whose table is missing from the model. Each failure is a ``FAIL`` line in ``arcs.txt`` that names
+the arc, and ``make handoff`` stops. ``make handoff-faults`` checks that it does (see *Planted faults*, timing model
+comparison).
+
+The tolerance of 0.021 ns is the sum of two parts:
+
+* The table lookup, 0.003 ns. A model holds each delay as a table over clock slew and load. The inputs are read at
+  ideal slews, which are samples of their tables. An output is read at its pin's own capacitance plus the 0.01 pF
+  of the SDC, between the first two load samples. For every bit the comparison estimates the error of that linear
+  lookup from the table's curvature through the next sample, as the second divided difference times the product of
+  the distances to the two samples around the load. The largest estimate of run 10 was 0.0029 ns, at
+  ``s_axil_bvalid`` in the functional slow model. ``arcs.txt`` gives it for every row and group.
+* The two timers, 0.018 ns. Where case analysis blocks a gate input, a deselected mux input or an input held
+  constant, OpenSTA still takes that input's slew into the output slew, the largest for late paths and the smallest
+  for early ones, and the router does not. The bus clock mux ``u_clk_mux_lite`` has the ``clk`` tree on its
+  deselected input in functional mode and the idle ``s_axil_aclk`` port in shift, and the ``scan_out`` AND gates
+  have ``test_mode`` on their other input. Timed flat in both timers, run 10 differs by up to 0.0176 ns, at
+  ``scan_out[10]`` early at the slow corner (2.671 ns in OpenSTA, 2.689 ns in the router), while every model
+  matches the router's own flat timing within 0.2 ps.
+
+A new layout whose lookups or timer gap grow past these parts fails the comparison. The row and a path report of
+its worst bit in both timers then show which part grew, and the tolerance is derived again the same way.
+
+The worst margins on run 10's layout, timed with revision 0.1.4, in ns. Every bus and scan figure beyond 1 ps comes
+from the slews above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Model
+     - reference
+     - observation
+     - pairs
+     - bus or scan
+   * - func slow
+     - -0.001 (hold)
+     - -0.001 (hold)
+     - 0.000
+     - -0.010 (hold), -0.008 (late)
+   * - func typical
+     - 0.000
+     - 0.000
+     - 0.000
+     - -0.009 (hold), -0.008 (late)
+   * - func fast
+     - 0.000
+     - 0.000
+     - -0.001 (late)
+     - -0.004 (hold), -0.003 (late)
+   * - shift slow
+     -
+     -
+     -
+     - -0.018 (early), -0.009 (setup)
+   * - shift fast
+     -
+     -
+     -
+     - -0.006 (early), -0.004 (setup)

@@ -1,4 +1,4 @@
-# Port timing of the block, flat or as its timing model, for the arc comparison
+# Port timing of the block, flat or as its timing model, bit by bit for the arc comparison
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -22,10 +22,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 read_sdc [setting ARCS_SDC]
 
-# Measurements
-# Each bus gets a zero port delay against the clock of the first of its clock ports that has one in
-# this mode. An input's setup is then its path less the capture clock's latency plus the register's
-# own setup time, and its hold the reverse, as a timing model states them.
+# Groups
+# Each group is a name, its clock port and its port patterns joined by commas. Clock ports and the
+# ports named in SKIP_PORTS (the resets, which carry bounds and no clocked budget) stay out.
 proc clock_on {port} {
   foreach clock [all_clocks] {
     foreach source [$clock sources] {
@@ -37,63 +36,95 @@ proc clock_on {port} {
   return ""
 }
 
+set skipped {}
+foreach port [all_inputs] {
+  if {[clock_on [get_full_name $port]] ne ""} {
+    lappend skipped [get_full_name $port]
+  }
+}
+if {[info exists ::env(SKIP_PORTS)]} {
+  lappend skipped {*}$::env(SKIP_PORTS)
+}
+
+# Port of a bit
+proc port_name {bit} {
+  regsub {\[\d+\]$} $bit {} name
+  return $name
+}
+
+# Zero port delays against the group's clock, so that an input's setup is its path less the capture
+# clock's latency plus the register's own setup time, and its hold the reverse, as a timing model
+# states them. An output's delays are its arrival times from the clock edge at the port.
+proc measure {end kind side} {
+  if {$kind eq "input" && $side eq "max"} {
+    return [expr {([$end data_arrival_time] - [$end target_clk_delay] + [$end margin]) * 1e9}]
+  } elseif {$kind eq "input"} {
+    return [expr {([$end target_clk_delay] - [$end data_arrival_time] + [$end margin]) * 1e9}]
+  }
+  return [expr {[$end data_arrival_time] * 1e9}]
+}
+
 set out [open [setting ARCS_OUT] w]
-foreach {kind bus clock_ports} [setting ARCS] {
-  set clock ""
-  set clock_port $clock_ports
-  foreach port [split $clock_ports ,] {
-    if {[set clock [clock_on $port]] ne ""} {
-      set clock_port $port
-      break
-    }
-  }
-  set ports [get_ports -quiet ${bus}*]
-  if {![llength $ports]} {
-    error "no port $bus"
-  }
+set measured 0
+foreach {group clock_port patterns} [setting ARC_GROUPS] {
+  set clock [clock_on $clock_port]
   if {$clock eq ""} {
-    puts $out "$kind\t$bus\t$clock_port\tmax\t-"
-    puts $out "$kind\t$bus\t$clock_port\tmin\t-"
-    continue
+    error "group $group: no clock on port $clock_port"
   }
-  foreach side {max min} {
-    if {$kind eq "input"} {
-      set_input_delay 0 -clock $clock $ports
-      set ends [find_timing_paths -from $ports -path_delay $side -group_path_count 1]
-    } else {
-      set_output_delay 0 -clock $clock $ports
-      set ends [find_timing_paths -to $ports -path_delay $side -group_path_count 1]
-    }
-    set values {}
-    foreach end $ends {
-      if {![$end is_check] && ![$end is_output_delay]} continue
-      if {[$end target_clk] ne $clock} continue
-      if {$kind eq "input" && $side eq "max"} {
-        set value [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]
-      } elseif {$kind eq "input"} {
-        set value [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
-      } else {
-        set value [$end data_arrival_time]
+  set bits {}
+  foreach pattern [split $patterns ,] {
+    foreach port [get_ports -quiet $pattern] {
+      set bit [get_full_name $port]
+      if {[port_name $bit] ni $skipped && $bit ni $skipped && $bit ni $bits} {
+        lappend bits $bit
       }
-      lappend values [expr {$value * 1e9}]
-      puts [format "%s %s %s: %s %.4f ns" $kind $bus $side [get_full_name [$end pin]] [lindex $values end]]
     }
-    if {![llength $values]} {
-      set value -
-    } elseif {$kind eq "output" && $side eq "min"} {
-      set value [format %.4f [tcl::mathfunc::min {*}$values]]
-    } else {
-      set value [format %.4f [tcl::mathfunc::max {*}$values]]
-    }
-    puts $out "$kind\t$bus\t$clock_port\t$side\t$value"
   }
-  if {$kind eq "input"} {
-    unset_input_delay -clock $clock $ports
-  } else {
-    unset_output_delay -clock $clock $ports
+  if {![llength $bits]} {
+    error "group $group: no port matches $patterns"
+  }
+
+  foreach bit $bits {
+    set port [get_ports $bit]
+    set kind [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+    if {$kind eq "input"} {
+      set_input_delay 0 -clock $clock $port
+    } else {
+      set_output_delay 0 -clock $clock $port
+    }
+    foreach side {max min} {
+      if {$kind eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+      } else {
+        set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+      }
+      set value -
+      set pin -
+      foreach end $ends {
+        if {![$end is_check] && ![$end is_output_delay]} continue
+        if {[$end target_clk] ne $clock} continue
+        set candidate [measure $end $kind $side]
+        if {$value ne "-"} {
+          if {$kind eq "output" && $side eq "min" ? $candidate >= $value : $candidate <= $value} continue
+        }
+        set value $candidate
+        set pin [get_full_name [expr {$kind eq "input" ? [$end pin] : [get_property $end startpoint]}]]
+      }
+      if {$value ne "-"} {
+        set value [format %.4f $value]
+        incr measured
+      }
+      puts $out [join [list $group [port_name $bit] $bit $kind $clock_port $side $value $pin] \t]
+    }
+    if {$kind eq "input"} {
+      unset_input_delay -clock $clock $port
+    } else {
+      unset_output_delay -clock $clock $port
+    }
   }
 }
 close $out
+puts "arcs: $measured figures in [file tail [setting ARCS_OUT]]"
 
 } message]} {
   puts "Error: $message"

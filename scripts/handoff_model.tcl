@@ -28,6 +28,11 @@ foreach lib [setting LIB_FILES] {
 read_db [setting LAYOUT_DB]
 read_spef $spef
 
+# Timer settings from the make rule, so that the model is timed as sign-off times the block
+if {[info exists ::env(TIMER_SETTINGS)]} {
+  eval $::env(TIMER_SETTINGS)
+}
+
 # The model's SDC has no driving cells, which would otherwise be counted into every arc
 read_sdc [setting MODEL_SDC]
 report_checks -path_delay min_max -format end -group_path_count 1

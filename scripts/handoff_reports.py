@@ -47,10 +47,11 @@ def table(rows, header):
 
 
 def write(path, lines):
-    """The report behind its generated line, with long lines of text wrapped and tables left as they are."""
+    """The report behind its generated line, with long lines of text wrapped and tables and verdicts left as they are."""
     wrapped = []
     for line in lines:
-        wrapped += textwrap.wrap(line, 110) if len(line) > 110 and "  " not in line else [line]
+        verdict = line.startswith(("FAIL", "PASS"))
+        wrapped += textwrap.wrap(line, 110) if len(line) > 110 and "  " not in line and not verdict else [line]
     with open(path, "w") as handle:
         handle.write("\n".join([HEADER] + wrapped) + "\n")
 
@@ -74,11 +75,29 @@ def slack_rows(folder, mode, corner):
     return ends
 
 
+def worst_paths(folder, mode, corner):
+    """{(check, paths): (slack, start, end)} of this mode and corner, all paths and register to register."""
+    path = os.path.join(folder, f"timing_{mode}_{corner}.tsv")
+    if not os.path.isfile(path):
+        raise HandoffError(f"no worst paths {path}")
+    found = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[0] not in ("setup", "hold") or fields[1] not in ("all", "registers"):
+                raise HandoffError(f"{path} line {number}: cannot read {line.strip()[:80]!r}")
+            found[fields[0], fields[1]] = (float(fields[2]), fields[3], fields[4])
+    missing = [f"{check} {paths}" for check in ("setup", "hold") for paths in ("all", "registers") if (check, paths) not in found]
+    if missing:
+        raise HandoffError(f"{path} gives no {', '.join(missing)}")
+    return found
+
+
 def timing(options):
     report = load_report(options.signoff)
     slack = check_of(report, "slack", options.signoff)
     figures = report.get("figures", {})
-    summary, details = [], []
+    summary, paths, details, apart = [], [], [], []
     for mode in options.modes:
         for corner in options.corners:
             ends = slack_rows(options.signoff, mode, corner)
@@ -99,6 +118,12 @@ def timing(options):
                 ranked = sorted((value, start, end) for end, (value, start) in ends[side].items())[:PATHS_SHOWN]
                 details += table([[f"{value:.3f}", start, end] for value, start, end in ranked], ["slack ns", "start", "end"])
             summary.append(row)
+            found = worst_paths(options.paths, mode, corner)
+            apart += [abs(found[word, "all"][0] - figures[f"{word}_slack_{mode}_{corner}_ns"]) for word in ("setup", "hold")]
+            for check in ("setup", "hold"):
+                for kind, words in (("all", "all paths"), ("registers", "register to register")):
+                    value, start, end = found[check, kind]
+                    paths.append([mode, corner, check, words, f"{value:.3f}", start, end])
 
     failing = [item for item in slack.get("items", []) if item.get("status") != "pass"]
     lines = [f"Timing of {report.get('top') or report.get('name')} at sign-off, gathered from its slack check, which reads"
@@ -111,6 +136,14 @@ def timing(options):
         lines += [f"  {item['name']}: {item['status']}, {item['text']}" for item in failing]
     else:
         lines.append("Every item of the slack check passes (setup, hold, recovery, removal, gating and pulse width).")
+    lines += ["", "The worst path of each mode and corner next to the worst register-to-register path, in ns. Both are"
+                  " timed in one session a mode and corner from the final netlist, sign-off's parasitics and the mode's"
+                  " hand-off SDC, with the Liberty of the timing models. SRAMs count as registers.", ""]
+    lines += table(paths, ["mode", "corner", "check", "paths", "slack", "start", "end"])
+    if max(apart) > 0.0005:
+        lines += ["", f"The worst paths overall differ from sign-off's slack above in {sum(1 for gap in apart if gap > 0.0005)}"
+                      f" of {len(apart)} figures, by up to {max(apart):.3f} ns, so sign-off did not read the Liberty or"
+                      " the constraints that the timing models were written from."]
     lines += details
     write(options.out, lines)
 
@@ -236,44 +269,267 @@ def scan(options):
 
 # Arc comparison
 
-ARC_NAMES = {("input", "max"): "setup at {bus}", ("input", "min"): "hold at {bus}",
-             ("output", "max"): "{clock} to {bus}, late", ("output", "min"): "{clock} to {bus}, early"}
+ARC_NAMES = {("input", "max"): "setup at {port}", ("input", "min"): "hold at {port}",
+             ("output", "max"): "{clock} to {port}, late", ("output", "min"): "{clock} to {port}, early"}
+ARC_KINDS = {("input", "max"): "setup", ("input", "min"): "hold", ("output", "max"): "late", ("output", "min"): "early"}
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
 
 
-def read_arcs(path):
-    found = collections.OrderedDict()
+class Group:
+    def __init__(self, kind, args):
+        self.kind, self.args, self.attributes, self.groups = kind, args, {}, []
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def read_liberty(path):
+    """The groups and attributes of a Liberty file, attributes by name (the last one kept)."""
     with open(path) as handle:
-        for line in handle:
-            kind, bus, clock, side, value = line.rstrip("\n").split("\t")
-            found[kind, bus, clock, side] = None if value == "-" else float(value)
-    if not found:
-        raise HandoffError(f"{path} holds no measurement")
+        text = handle.read()
+    tokens = LIBERTY_TOKEN.findall(re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " "))
+    root, stack, at = Group("", []), [], 0
+    group = root
+    try:
+        while at < len(tokens):
+            word = tokens[at]
+            if word == "}":
+                group = stack.pop()
+                at += 1
+            elif word == ";":
+                at += 1
+            elif tokens[at + 1] == ":":
+                group.attributes[word] = tokens[at + 2].strip('"')
+                at += 3
+            elif tokens[at + 1] == "(":
+                close = tokens.index(")", at + 2)
+                args = [token.strip('"') for token in tokens[at + 2:close] if token != ","]
+                at = close + 1
+                if at < len(tokens) and tokens[at] == "{":
+                    stack.append(group)
+                    group.groups.append(Group(word, args))
+                    group = group.groups[-1]
+                    at += 1
+                else:
+                    group.attributes[word] = args
+            else:
+                raise HandoffError(f"{path}: cannot read the Liberty at {' '.join(tokens[at:at + 4])!r}")
+    except (IndexError, ValueError):
+        raise HandoffError(f"{path}: the Liberty ends inside a group") from None
+    if stack or len(root.groups) != 1 or root.groups[0].kind != "library":
+        raise HandoffError(f"{path}: not one library")
+    return root.groups[0]
+
+
+def numbers(args):
+    return [float(value) for arg in args for value in arg.split(",") if value.strip()]
+
+
+def lookup_error(table, templates, point):
+    """How far a linear lookup of the table at the point may lie from the curve through its samples.
+
+    Along each axis, the curvature through the next sample (second divided difference) times the
+    product of the distances to the two samples around the point, so a point on a sample counts nothing.
+    """
+    rows = [numbers([row]) for row in table.attributes.get("values", [])]
+    template = templates.get(table.args[0]) if table.args else None
+    if not rows:
+        return None
+    if template is None:
+        return 0.0 if table.args == ["scalar"] and len(rows) == 1 and len(rows[0]) == 1 else None
+    axes = []
+    for number in (1, 2):
+        variable = template.attributes.get(f"variable_{number}")
+        if variable is None:
+            break
+        if variable not in point:
+            return None
+        index = table.attributes.get(f"index_{number}") or template.attributes.get(f"index_{number}")
+        axes.append((point[variable], numbers(index)))
+    # A table of one variable is one column of a table of two
+    if len(axes) == 1:
+        rows = [[value] for value in rows[0]] if len(rows) == 1 else rows
+        axes.append((0.0, [0.0]))
+    if len(rows) != len(axes[0][1]) or any(len(row) != len(axes[1][1]) for row in rows):
+        return None
+    nearest = [min(range(len(index)), key=lambda at: abs(index[at] - x)) for x, index in axes]
+    error = 0.0
+    for axis, (x, index) in enumerate(axes):
+        if any(abs(x - sample) < 1e-9 for sample in index):
+            continue
+        if len(index) < 3:
+            return None
+        curve = [rows[at][nearest[1]] for at in range(len(index))] if axis == 0 else rows[nearest[0]]
+        low = max(0, min(len(index) - 2, sum(1 for sample in index if sample < x) - 1))
+        third = low + 2 if low + 2 < len(index) else low - 1
+        (x0, y0), (x1, y1), (x2, y2) = [(index[at], curve[at]) for at in sorted((low, low + 1, third))]
+        curvature = ((y2 - y1) / (x2 - x1) - (y1 - y0) / (x1 - x0)) / (x2 - x0)
+        error += abs(curvature * (x - index[low]) * (x - index[low + 1]))
+    return error
+
+
+def model_tables(path, clocks, loads):
+    """{(bit, clock port, side): lookup error} over the model's tables of the arcs that the comparison reads.
+
+    The comparison has ideal slews at the ports, and an output's load is its pin's own capacitance,
+    which the model's tables count in, and the load that the constraints put on the port.
+    """
+    library = read_liberty(path)
+    templates = {group.args[0]: group for group in library.children("lu_table_template")}
+    cells = library.children("cell")
+    if len(cells) != 1:
+        raise HandoffError(f"{path}: {len(cells)} cells, not one")
+    found = {}
+    pins = cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]
+    for pin in pins:
+        bit = pin.args[0]
+        for timing in pin.children("timing"):
+            related, kind = timing.attributes.get("related_pin"), timing.attributes.get("timing_type", "")
+            if related not in clocks:
+                continue
+            side = "max" if kind.startswith("setup") else "min" if kind.startswith("hold") else None
+            sides = [side] if side else ["max", "min"] if kind in ("rising_edge", "falling_edge") else []
+            for table in timing.groups:
+                if not table.kind.startswith(("cell_", "rise_constraint", "fall_constraint")):
+                    continue
+                edge = "rise" if table.kind.startswith(("cell_rise", "rise_")) else "fall"
+                load = float(pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance", 0.0)))
+                point = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
+                         "constrained_pin_transition": 0.0, "total_output_net_capacitance": load + loads.get(bit, 0.0)}
+                error = lookup_error(table, templates, point)
+                for one in sides:
+                    key = (bit, related, one)
+                    if error is None or found.get(key, 0.0) is None:
+                        found[key] = None
+                    else:
+                        found[key] = max(found.get(key, 0.0), error)
     return found
 
 
+def port_loads(path):
+    loads = {}
+    with open(path) as handle:
+        for match in re.finditer(r"^set_load -pin_load ([\d.eE+-]+) \[get_ports (?:\{([^}]+)\}|([^\s\]]+))\]", handle.read(), re.M):
+            loads[match[2] or match[3]] = float(match[1])
+    return loads
+
+
+def read_arcs(path):
+    """{(bit, side): (group, port, kind, clock port, value or None, pin)} of one measurement."""
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise HandoffError(f"{path} is missing or empty")
+    found = collections.OrderedDict()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 8 or fields[3] not in ("input", "output") or fields[5] not in ("max", "min"):
+                raise HandoffError(f"{path} line {number}: cannot read {line.strip()[:80]!r}")
+            group, port, bit, kind, clock, side, value, pin = fields
+            try:
+                figure = None if value == "-" else float(value)
+            except ValueError:
+                raise HandoffError(f"{path} line {number}: {value!r} is no figure") from None
+            if (bit, side) in found:
+                raise HandoffError(f"{path} line {number}: {bit} {side} again")
+            found[bit, side] = (group, port, kind, clock, figure, pin)
+    return found
+
+
+def compare_model(label, flat_path, model_path, lib_path, loads, tolerance):
+    """Rows per port and arc, the worst margin per group and arc kind, and the failures.
+
+    The margin is how much more pessimistic the model is than the block: its late delay, setup or hold
+    less the block's, or the block's early delay less its own. A margin below -tolerance fails.
+    """
+    flat, model = read_arcs(flat_path), read_arcs(model_path)
+    if flat.keys() != model.keys():
+        only = sorted(set(flat) ^ set(model))
+        raise HandoffError(f"{label}: the two measurements cover different ports, such as {only[0][0]}")
+    clocks = {clock for _, _, _, clock, _, _ in flat.values()}
+    errors = model_tables(lib_path, clocks, loads)
+    failures, lookups = [], {}
+    ports = collections.OrderedDict()
+    for (bit, side), (group, port, kind, clock, block, _) in flat.items():
+        modelled = model[bit, side][4]
+        entry = ports.setdefault((group, port, kind, clock, side), {"bits": 0, "timed": 0, "untabled": 0, "worst": None})
+        entry["bits"] += 1
+        name = ARC_NAMES[kind, side].format(port=port, clock=clock)
+        if block is None and modelled is None:
+            continue
+        if block is None or modelled is None:
+            failures.append(f"{label}: {name}: {bit} is timed {'in the model only' if block is None else 'flat only'}")
+            continue
+        if kind == "output" and bit not in loads:
+            failures.append(f"{label}: {name}: the model side's SDC puts no load on {bit}")
+        error = errors.get((bit, clock, side), None)
+        if (bit, clock, side) not in errors or error is None:
+            failures.append(f"{label}: {name}: {bit} has no table in {os.path.basename(lib_path)} that can be read at its port")
+            entry["untabled"] += 1
+        entry["timed"] += 1
+        if error is not None:
+            lookups[group] = max(lookups.get(group, 0.0), error)
+        margin = block - modelled if (kind, side) == ("output", "min") else modelled - block
+        if entry["worst"] is None or margin < entry["worst"][0]:
+            entry["worst"] = (margin, bit, block, modelled, error)
+    rows, worst = [], collections.OrderedDict()
+    for (group, port, kind, clock, side), entry in ports.items():
+        name = ARC_NAMES[kind, side].format(port=port, clock=clock)
+        if entry["worst"] is None:
+            failures.append(f"{label}: {name}: no bit is timed on either side")
+            rows.append([group, name, f"0/{entry['bits']}", "-", "-", "-", "-", "-", "FAIL"])
+            continue
+        margin, bit, block, modelled, error = entry["worst"]
+        verdict = "ok" if margin >= -tolerance and not entry["untabled"] else "FAIL"
+        if verdict == "FAIL":
+            failures.append(f"{label}: {name}: the model is {-margin:.3f} ns more optimistic than the block at {bit}"
+                            f" (flat {block:.3f}, model {modelled:.3f}), beyond the tolerance of {tolerance:.3f} ns")
+        rows.append([group, name, f"{entry['timed']}/{entry['bits']}", bit, f"{block:.3f}", f"{modelled:.3f}",
+                     f"{margin:+.3f}", "-" if error is None else f"{error:.4f}", verdict])
+        key = (group, ARC_KINDS[kind, side])
+        if key not in worst or margin < worst[key][0]:
+            worst[key] = (margin, name)
+    return rows, worst, lookups, failures
+
+
 def arcs(options):
-    rows, failures = [], []
-    for label, flat_path, model_path in zip(options.labels, options.flat, options.model):
-        flat, model = read_arcs(flat_path), read_arcs(model_path)
-        if flat.keys() != model.keys():
-            raise HandoffError(f"{label}: the two measurements cover different arcs")
-        for (kind, bus, clock, side), block in flat.items():
-            modelled = model[kind, bus, clock, side]
-            name = ARC_NAMES[kind, side].format(bus=bus, clock=clock)
-            if block is None and modelled is None:
-                continue
-            if modelled is None:
-                failures.append(f"{label}: the model has no arc for {name}")
-            difference = "-" if block is None or modelled is None else f"{modelled - block:+.3f}"
-            rows.append([label, name, "-" if block is None else f"{block:.3f}", "-" if modelled is None else f"{modelled:.3f}",
-                         difference])
-    lines = ["Port timing of each timing model next to the block timed flat (final netlist and sign-off's parasitics) at"
+    if not len(options.labels) == len(options.flat) == len(options.model) == len(options.libs) == len(options.loads):
+        raise HandoffError("each model needs a label, two measurements, its Liberty and its SDC")
+    lines = ["Port timing of each timing model against the block timed flat (final netlist and sign-off's parasitics) at"
              " the same corner, in ns. Setup and hold are what an input needs before and after the clock edge at the"
              " clock port, and an output's late and early delays run from that edge. Both sides have the constraints'"
              " clocks, case settings and output loads, with no input driver and no clock uncertainty. The flat side"
-             " keeps the derates, and the model side adds none. Each figure is the worst bit of the bus, and the"
-             " difference is the model's figure less the block's.", ""]
-    lines += table(rows, ["model", "arc", "flat", "model", "difference"])
+             " keeps the constraints' derates on cells and nets. The model side has the chip's commands for the"
+             " model's instance (integration notes, Hand-off), which derate its delay arcs and not its checks, and in"
+             " shift mode bound the functional outputs. The model's setup and hold carry the derates already, and no"
+             " shift bound lies on the path of a scan port.", "",
+             f"Each bit is compared on its own. The margin is the model's late delay, setup or hold less the block's,"
+             f" or the block's early delay less the model's, so it is negative where the model is the more optimistic."
+             f" A row fails where its worst bit's margin is below -{options.tolerance:.3f} ns, where a bit is timed on"
+             f" one side only, or where the model has no table for it. The lookup column is the error that a linear"
+             f" lookup of that bit's table may make at the port's load and slew (integration notes, Hand-off)."]
+    header = ["group", "arc", "bits", "worst bit", "flat", "model", "margin", "lookup", "verdict"]
+    failures, summary = [], []
+    for label, flat_path, model_path, lib_path, sdc_path in zip(options.labels, options.flat, options.model, options.libs,
+                                                                 options.loads):
+        lines += ["", f"{label} ({os.path.basename(lib_path)})", ""]
+        try:
+            loads = port_loads(sdc_path)
+            if not loads:
+                raise HandoffError(f"{sdc_path} puts no load on any port")
+            rows, worst, lookups, found = compare_model(label, flat_path, model_path, lib_path, loads, options.tolerance)
+        except (HandoffError, OSError) as error:
+            failures.append(str(error))
+            lines.append(f"FAIL: {error}")
+            continue
+        failures += found
+        lines += table(rows, header)
+        for group in dict.fromkeys(group for group, _ in worst):
+            summary.append([label, group] + [f"{worst[group, kind][0]:+.3f}" if (group, kind) in worst else "-"
+                                             for kind in ("setup", "hold", "late", "early")] + [f"{lookups.get(group, 0.0):.4f}"])
+    lines += ["", "Worst margin of each group, and the largest lookup error of its bits, in ns:", ""]
+    lines += table(summary, ["model", "group", "setup", "hold", "late", "early", "lookup"])
+    lines += [""] + [f"FAIL: {failure}" for failure in failures] if failures else \
+        ["", f"PASS: every arc of every model is within {options.tolerance:.3f} ns of the block or more pessimistic."]
     write(options.out, lines)
     return failures
 
@@ -335,6 +591,7 @@ def main():
     one.add_argument("signoff", help="folder of the whole sign-off run")
     one.add_argument("--modes", nargs="+", required=True)
     one.add_argument("--corners", nargs="+", required=True)
+    one.add_argument("--paths", required=True, help="folder of the worst paths, timing_MODE_CORNER.tsv")
     one.add_argument("--out", required=True)
     one = commands.add_parser("ir")
     one.add_argument("--func", required=True, help="folder of the whole sign-off run")
@@ -353,6 +610,9 @@ def main():
     one.add_argument("--labels", nargs="+", required=True)
     one.add_argument("--flat", nargs="+", required=True)
     one.add_argument("--model", nargs="+", required=True)
+    one.add_argument("--libs", nargs="+", required=True, help="the timing models, in the order of the labels")
+    one.add_argument("--loads", nargs="+", required=True, help="each model side's SDC, for the loads on the ports")
+    one.add_argument("--tolerance", type=float, required=True, help="ns that a model may be more optimistic")
     one.add_argument("--out", required=True)
     one = commands.add_parser("manifest")
     one.add_argument("folder")

@@ -310,8 +310,29 @@ def write_wrapper(netlist_path, top, name, out):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_arcs_sdc(sdc_path, out, derates):
-    """The hand-off SDC's clocks on ports, case settings and loads, with the derates where asked.
+# What the chip adds for the block's instance, as the integration notes give it: the constraints'
+# derates on the model's delay arcs and none on its checks, which carry them already, and in shift
+# the bounds on the functional outputs that the model leaves out
+CHIP_DERATES = (("-early", "-cell_delay", "0.95"), ("-late", "-cell_delay", "1.05"),
+                ("-early", "-cell_check", "1.0"), ("-late", "-cell_check", "1.0"))
+SHIFT_PERIOD = "20"
+SHIFT_OUTPUTS = ("m_axis_pair_*", "s_axil_awready", "s_axil_wready", "s_axil_bresp*", "s_axil_bvalid",
+                 "s_axil_arready", "s_axil_rdata*", "s_axil_rresp*", "s_axil_rvalid")
+
+
+def chip_commands(mode, instance):
+    lines = [f"set_timing_derate {side} {kind} {factor} [get_cells {instance}]" for side, kind, factor in CHIP_DERATES]
+    if mode == "shift":
+        pins = " ".join(f"{instance}/{pattern}" for pattern in SHIFT_OUTPUTS)
+        lines += [f"set block_outputs [get_pins {{{pins}}}]",
+                  f"set_max_delay -ignore_clock_latency {SHIFT_PERIOD} -through $block_outputs",
+                  "set_false_path -hold -through $block_outputs"]
+    return lines
+
+
+def write_arcs_sdc(sdc_path, out, derates, mode=None, instance=None):
+    """The hand-off SDC's clocks on ports, case settings and loads, then the block's derates (flat side)
+    or the chip's commands for the model's instance (model side).
 
     Clocks created on inner pins stay out, since the model has no such pins, so the clocks of the
     ports propagate through the block on both sides.
@@ -323,8 +344,13 @@ def write_arcs_sdc(sdc_path, out, derates):
             and (not line.startswith("create_clock ") or "[get_ports " in line)]
     if not any(line.startswith("create_clock ") for line in kept):
         raise HandoffError(f"{sdc_path}: no clock")
+    if derates and not any(line.startswith("set_timing_derate ") for line in kept):
+        raise HandoffError(f"{sdc_path}: no derates")
+    kept.append("set_propagated_clock [all_clocks]")
+    if instance:
+        kept += chip_commands(mode, instance)
     with open(out, "w") as handle:
-        handle.write("\n".join([stamp_line(out).rstrip()] + kept + ["set_propagated_clock [all_clocks]"]) + "\n")
+        handle.write("\n".join([stamp_line(out).rstrip()] + kept) + "\n")
 
 
 def main():
@@ -361,7 +387,9 @@ def main():
     one = commands.add_parser("arcs-sdc", help="clocks, case settings and loads for the arc comparison")
     one.add_argument("sdc")
     one.add_argument("--out", required=True)
-    one.add_argument("--derates", action="store_true")
+    one.add_argument("--derates", action="store_true", help="keep the block's derates (flat side)")
+    one.add_argument("--mode", help="mode of the chip's commands (model side)")
+    one.add_argument("--instance", help="instance of the model that the chip's commands name (model side)")
     options = parser.parse_args()
 
     try:
@@ -389,7 +417,7 @@ def main():
         elif options.command == "wrapper":
             write_wrapper(options.netlist, options.top, options.name, options.out)
         elif options.command == "arcs-sdc":
-            write_arcs_sdc(options.sdc, options.out, options.derates)
+            write_arcs_sdc(options.sdc, options.out, options.derates, options.mode, options.instance)
     except (HandoffError, OSError, ValueError) as error:
         print(f"{options.command}: FAIL, {error}")
         return 1
