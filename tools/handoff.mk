@@ -25,9 +25,8 @@ HANDOFF_MODES   := func shift capture
 HANDOFF_MODELS  := func:slow_1p08V_125C func:typ_1p20V_25C func:fast_1p32V_m40C \
 	shift:slow_1p08V_125C shift:fast_1p32V_m40C
 
-# The cells' Liberty as sign-off and the layout flow read it, from the flow's platform (revision 0.1.3).
-# The kit's own revision 0.1.4 is slower on some paths, so models from it would not match sign-off.
-HANDOFF_CELL_LIBS  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The kit's own cell Liberty, the revision that synthesis, the layout flow and sign-off read
+HANDOFF_CELL_LIBS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 HANDOFF_MACRO_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # The kit's fast SRAM views are characterized at -55 C, the nearest to the cells' -40 C
@@ -43,11 +42,22 @@ HANDOFF_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 HANDOFF_CORNER_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))} \
 	$(abspath $(call handoff_spef,$(corner))))
 
-# Ports compared between each model and the block timed flat, with the clock ports that may time
-# them. Functional ports in shift mode carry only bounds, so shift models are compared at the scan ports.
-HANDOFF_ARCS_func  := output m_axis_pair_tdata clk input s_axis_obs_tdata clk input s_axis_ref_tdata clk \
-	output s_axil_rdata s_axil_aclk
-HANDOFF_ARCS_shift := input scan_in clk output scan_out clk
+# Port groups compared between each model and the block timed flat: a name, the clock port that
+# times them and their port patterns. Functional ports in shift mode carry only bounds, so shift
+# models are compared at the scan ports. The resets carry bounds in every mode.
+HANDOFF_ARCS_func  := reference clk s_axis_ref_* observation clk s_axis_obs_* pairs clk m_axis_pair_* \
+	bus s_axil_aclk s_axil_*
+HANDOFF_ARCS_shift := scan clk scan_in*,scan_out*
+HANDOFF_ARCS_SKIP  := rst_n s_axil_aresetn
+
+# How much more optimistic than the block a model's arc may be, in ns, as the integration notes
+# derive it (Hand-off)
+HANDOFF_ARCS_TOLERANCE ?= 0.021
+
+# laypnr times the inputs of a gate that carry one signal as switching together, which sign-off's
+# timer does not. At the group clock muxes, whose two inputs both carry clk, that made every clk arc
+# of the models some 15 ps more pessimistic than sign-off at the slow corner, so it is turned off.
+HANDOFF_MODEL_TIMER := set_joint_inputs 0
 
 handoff_mode   = $(word 1,$(subst :, ,$(1)))
 handoff_corner = $(word 2,$(subst :, ,$(1)))
@@ -146,8 +156,9 @@ $(HANDOFF_WORK)/wrapper.v: $(HANDOFF_NETLIST) scripts/handoff_views.py | $(HANDO
 $(HANDOFF_WORK)/%.arcs_flat.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc scripts/handoff_views.py | $(HANDOFF_WORK)
 	python3 scripts/handoff_views.py arcs-sdc $< --out $@ --derates
 
+# The model side has the chip's commands for the model's instance in the wrapper
 $(HANDOFF_WORK)/%.arcs_model.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc scripts/handoff_views.py | $(HANDOFF_WORK)
-	python3 scripts/handoff_views.py arcs-sdc $< --out $@
+	python3 scripts/handoff_views.py arcs-sdc $< --out $@ --mode $* --instance u_block
 
 define handoff_model_rules
 $(HANDOFF_WORK)/$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_WORK)/$(1).model.sdc $(call handoff_spef,$(2)) \
@@ -155,11 +166,11 @@ $(HANDOFF_WORK)/$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_WORK)/$(1).model.sdc $(ca
 	@test -n "$(HANDOFF_PNR)" || { echo "laypnr is not installed"; exit 1; }
 	LAYOUT_DB=$(abspath $(HANDOFF_DB)) LIB_FILES="$(call handoff_libs,$(2))" \
 		SPEF=$(abspath $(call handoff_spef,$(2))) MODEL_SDC=$(abspath $(HANDOFF_WORK)/$(1).model.sdc) \
-		LIBRARY_NAME=$(TOP)_$(1)_$(2) CELL_NAME=$(TOP) MODEL_OUT=$$(abspath $$@) \
+		LIBRARY_NAME=$(TOP)_$(1)_$(2) CELL_NAME=$(TOP) MODEL_OUT=$$(abspath $$@) TIMER_SETTINGS="$(HANDOFF_MODEL_TIMER)" \
 		$(HANDOFF_PNR) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_model.tcl \
 		> $(HANDOFF_WORK)/$(1)_$(2).lib.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_$(2).lib.log; exit 1; }
 	if grep -q 'LPN-0006' $(HANDOFF_WORK)/$(1)_$(2).lib.log; then \
-		echo "$(TOP)_$(1)_$(2).lib leaves out the exceptions of $(1) mode that have -to or -through, so it may be tighter than the block there."; \
+		echo "$(TOP)_$(1)_$(2).lib leaves out the exceptions of $(1) mode that have -to or -through, so it may be tighter than the block there. The chip adds those that end at ports (integration notes, Hand-off)."; \
 	fi > $(HANDOFF_WORK)/$(1)_$(2).lib.note
 
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_$(2).lib $(HANDOFF_NETLIST) scripts/handoff_views.py \
@@ -170,7 +181,7 @@ $(HANDOFF_WORK)/$(1)_$(2).arcs_flat.tsv: $(HANDOFF_NETLIST) $(call handoff_spef,
 		$(HANDOFF_WORK)/$(1).arcs_flat.sdc scripts/handoff_arcs.tcl | $(HANDOFF_WORK)
 	LIB_FILES="$(call handoff_libs,$(2))" NETLIST=$(abspath $(HANDOFF_NETLIST)) TOP=$(TOP) \
 		SPEF=$(abspath $(call handoff_spef,$(2))) ARCS_SDC=$(abspath $(HANDOFF_WORK)/$(1).arcs_flat.sdc) \
-		ARCS="$(HANDOFF_ARCS_$(1))" ARCS_OUT=$$(abspath $$@) \
+		ARC_GROUPS="$(HANDOFF_ARCS_$(1))" SKIP_PORTS="$(HANDOFF_ARCS_SKIP)" ARCS_OUT=$$(abspath $$@) \
 		sta -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_arcs.tcl \
 		> $(HANDOFF_WORK)/$(1)_$(2).arcs_flat.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_$(2).arcs_flat.log; exit 1; }
 
@@ -178,7 +189,7 @@ $(HANDOFF_WORK)/$(1)_$(2).arcs_model.tsv: $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib $(
 		$(HANDOFF_WORK)/$(1).arcs_model.sdc scripts/handoff_arcs.tcl | $(HANDOFF_WORK)
 	LIB_FILES=$(abspath $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib) NETLIST=$(abspath $(HANDOFF_WORK)/wrapper.v) \
 		TOP=$(TOP)_model ARCS_SDC=$(abspath $(HANDOFF_WORK)/$(1).arcs_model.sdc) \
-		ARCS="$(HANDOFF_ARCS_$(1))" ARCS_OUT=$$(abspath $$@) \
+		ARC_GROUPS="$(HANDOFF_ARCS_$(1))" SKIP_PORTS="$(HANDOFF_ARCS_SKIP)" ARCS_OUT=$$(abspath $$@) \
 		sta -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_arcs.tcl \
 		> $(HANDOFF_WORK)/$(1)_$(2).arcs_model.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_$(2).arcs_model.log; exit 1; }
 endef
@@ -187,11 +198,28 @@ $(foreach model,$(HANDOFF_MODELS),$(eval $(call handoff_model_rules,$(call hando
 HANDOFF_ARC_TABLES = $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/$(call handoff_model,$(model)).arcs_flat.tsv \
 	$(HANDOFF_WORK)/$(call handoff_model,$(model)).arcs_model.tsv)
 
-$(HANDOFF_DIR)/arcs.txt: $(HANDOFF_ARC_TABLES) scripts/handoff_reports.py | $(HANDOFF_DIR)
-	python3 scripts/handoff_reports.py arcs --out $@ \
+HANDOFF_ARC_MODELS = $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/$(TOP)_$(call handoff_model,$(model)).lib)
+HANDOFF_ARC_SDCS   = $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/$(call handoff_mode,$(model)).arcs_model.sdc)
+
+# The table stays on a failure, for reading, so the pass is kept in a stamp of its own
+$(HANDOFF_WORK)/arcs.passed: $(HANDOFF_ARC_TABLES) $(HANDOFF_ARC_MODELS) $(sort $(HANDOFF_ARC_SDCS)) \
+		scripts/handoff_reports.py tools/handoff.mk | $(HANDOFF_DIR)
+	rm -f $@
+	python3 scripts/handoff_reports.py arcs --out $(HANDOFF_DIR)/arcs.txt --tolerance $(HANDOFF_ARCS_TOLERANCE) \
 		--labels $(foreach model,$(HANDOFF_MODELS),"$(call handoff_mode,$(model)) $(call handoff_corner,$(model))") \
 		--flat $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/$(call handoff_model,$(model)).arcs_flat.tsv) \
-		--model $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/$(call handoff_model,$(model)).arcs_model.tsv)
+		--model $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/$(call handoff_model,$(model)).arcs_model.tsv) \
+		--libs $(HANDOFF_ARC_MODELS) --loads $(HANDOFF_ARC_SDCS)
+	touch $@
+
+$(HANDOFF_DIR)/arcs.txt: $(HANDOFF_WORK)/arcs.passed
+	@test -s $@ || { echo "handoff: no $@"; exit 1; }
+
+# The comparison must fail on faulty copies of the functional slow model, after a make handoff
+.PHONY: handoff-faults
+handoff-faults:
+	TOLERANCE=$(HANDOFF_ARCS_TOLERANCE) ARC_GROUPS="$(HANDOFF_ARCS_func)" SKIP_PORTS="$(HANDOFF_ARCS_SKIP)" TOP=$(TOP) \
+		tests/faults/models/run.sh $(HANDOFF_DIR) $(HANDOFF_WORK)
 
 #
 # Reports
@@ -212,9 +240,22 @@ $(HANDOFF_DIR)/clock_tree.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WOR
 		scripts/handoff_reports.py | $(HANDOFF_DIR)
 	python3 scripts/handoff_reports.py clocks $(filter %.log,$^) --clocks $(CLOCK_PORTS) --out $@
 
-$(HANDOFF_DIR)/timing.txt: $(HANDOFF_SIGNOFF)/report.json scripts/handoff_reports.py | $(HANDOFF_DIR)
+# Worst paths overall and register to register, one mode and corner a session
+define handoff_timing_rules
+$(HANDOFF_WORK)/timing_$(1)_$(2).tsv: $(HANDOFF_NETLIST) $(call handoff_spef,$(2)) $(HANDOFF_DIR)/$(TOP)_$(1).sdc \
+		scripts/handoff_timing.tcl | $(HANDOFF_WORK)
+	LIB_FILES="$(call handoff_libs,$(2))" NETLIST=$(abspath $(HANDOFF_NETLIST)) TOP=$(TOP) \
+		SPEF=$(abspath $(call handoff_spef,$(2))) MODE_SDC=$(abspath $(HANDOFF_DIR)/$(TOP)_$(1).sdc) \
+		TIMING_OUT=$$(abspath $$@) sta -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_timing.tcl \
+		> $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing_rules,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/timing.txt: $(HANDOFF_SIGNOFF)/report.json scripts/handoff_reports.py \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(mode)_$(corner).tsv)) \
+		| $(HANDOFF_DIR)
 	python3 scripts/handoff_reports.py timing $(HANDOFF_SIGNOFF) --modes $(HANDOFF_MODES) \
-		--corners $(HANDOFF_CORNERS) --out $@
+		--corners $(HANDOFF_CORNERS) --paths $(HANDOFF_WORK) --out $@
 
 $(HANDOFF_DIR)/ir_drop.txt: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF_SHIFT)/report.json \
 		scripts/handoff_reports.py | $(HANDOFF_DIR)
