@@ -9,3 +9,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 08,f83128b,sign-off (make signoff from a clean checkout),+0.558,0,+0.045,0,0,730926,49027,SIGNOFF PASS on both configurations and every own check passes; figures recorded
 09,f737d56,"routed, timing checks (ECO)",+0.546,0,+0.089,0,0,,,capture mode joins the repair scenes: hold with the kit's Liberty 0.1.4 from -0.004 to +0.072 ns
 10,f236bbf (record 41b0b86),release (make signoff from a fresh clone; signoff --release),+0.546,0,+0.089,0,0,735788,49607,release 1.0: SIGNOFF PASS with the release bars (30 passed) after the record was renewed from this layout
+11,3690b1d (layout of run 10),"views compared; release 1.0 layout timed on the kit's views (view-compare, signoff --only)",+0.260,0,+0.072,0,0,735788,49607,release 1.0 on the kit's Liberty 0.1.4: every timing check passes; the bar for release 1.1
+12,fd6c05e,make signoff (layout on the kit's views),+0.517,0,+0.091,0,0,737735,49718,FAIL electrical: SRAM clock pin slew 0.623 ns over 0.595 (leaf at sg13g2_buf_4) and record (1.0 figures); capture setup +1.238 under 1.0's +1.265
+12b,fd6c05e (with a slew bound in the clock balance step),"flow through routing (scratch build), stopped before the ECO stage",,,,,,,,"a bound of 0.47 ns on the estimated slew at direct clock sinks left the SRAM leaf at sg13g2_buf_4: the estimate read 0.397 ns where the routed net had 0.623 ns, so the bound was dropped"
+13,0623cc7,"flow, ECO and whole sign-off with --record (scratch build)",+0.542,0,+0.087,0,0,736900,49612,SRAM clock leaves keep sg13g2_buf_8: SIGNOFF PASS (29 passed); record written; shift variant and own checks pass
