@@ -37,7 +37,7 @@ must be timed again with the new window before it can be used.
 The block's insertion delay is at most 3.0 ns, with at most 0.6 ns of skew, in functional mode at every corner. The
 trees of the actuator and the coefficient estimator are balanced to it at the chip clock root. The figures below
 are measured from each clock port to every register and SRAM clock pin of the final layout, with sign-off's
-extracted parasitics and the constraints' derates (run 10, release 1.0). The bus clock's figures leave out its
+extracted parasitics and the constraints' derates (run 14, release 1.1). The bus clock's figures leave out its
 source latency.
 
 .. list-table::
@@ -52,31 +52,31 @@ source latency.
      - bus latest
      - bus skew
    * - slow
-     - 1.776 ns
-     - 2.173 ns
-     - 0.398 ns
-     - 1.766 ns
-     - 2.110 ns
-     - 0.343 ns
+     - 1.734 ns
+     - 2.211 ns
+     - 0.477 ns
+     - 1.883 ns
+     - 2.112 ns
+     - 0.230 ns
    * - typical
-     - 1.139 ns
-     - 1.388 ns
-     - 0.249 ns
-     - 1.113 ns
-     - 1.332 ns
-     - 0.219 ns
+     - 1.069 ns
+     - 1.416 ns
+     - 0.347 ns
+     - 1.186 ns
+     - 1.334 ns
+     - 0.148 ns
    * - fast
-     - 0.755 ns
-     - 0.922 ns
-     - 0.167 ns
-     - 0.752 ns
-     - 0.895 ns
-     - 0.142 ns
+     - 0.686 ns
+     - 0.939 ns
+     - 0.253 ns
+     - 0.800 ns
+     - 0.898 ns
+     - 0.098 ns
 
 The earliest ``clk`` sinks are SRAM clock pins, which the tree places at the early end of the window. The hand-off
 folder repeats these figures in ``clock_tree.txt``, computed with the Liberty revision that the timing models use.
-The port budgets count from the mean arrival of each clock at the block's port registers, 1.908 ns for ``clk`` and
-2.270 ns for the bus clock at the slow corner (sign-off's clocks check, run 10, source latency included).
+The port budgets count from the mean arrival of each clock at the block's port registers, 1.888 ns for ``clk`` and
+2.281 ns for the bus clock at the slow corner (sign-off's clocks check, run 14, source latency included).
 
 
 Resets
@@ -141,7 +141,7 @@ after *k* + 1 rising edges of ``clk``. The flop at the last position drives ``sc
 with ``test_mode``, so its bit is at ``scan_out`` without a further edge. Every scan flop of the netlist is on
 one chain, and no chain runs from an earlier group into a later one. The scan shift simulation of the final
 netlist loads and unloads every chain, and the shares of flops that switch on each shift edge are 34.1%, 33.7%
-and 32.2% (run 10).
+and 32.2% (run 14).
 
 
 Port budgets
@@ -209,7 +209,7 @@ VSS taps 8 um west of them.
 
 The specification's static IR limit is 2% per rail at 1.25 times the power of each mode's worst workload. The block
 holds its own drop to 1.6% at the workload's power, measured from its taps. Drops add through the hierarchy, so the
-chip grid's drop up to the taps needs its own share of the limit. Measured from the taps (run 10):
+chip grid's drop up to the taps needs its own share of the limit. Measured from the taps (run 14):
 
 .. list-table::
    :header-rows: 1
@@ -221,19 +221,19 @@ chip grid's drop up to the taps needs its own share of the limit. Measured from 
      - Drop VSS
      - At 1.25 times the power
    * - functional
-     - 55.06 mW
-     - 0.63% (7.59 mV)
-     - 0.62% (7.42 mV)
-     - 0.79% and 0.77%
+     - 56.46 mW
+     - 0.662% (7.94 mV)
+     - 0.641% (7.69 mV)
+     - 0.83% and 0.80%
    * - shift
-     - 34.35 mW
-     - 0.387% (4.64 mV)
-     - 0.381% (4.58 mV)
-     - 0.48% and 0.48%
+     - 35.92 mW
+     - 0.410% (4.93 mV)
+     - 0.402% (4.82 mV)
+     - 0.51% and 0.50%
 
-At 1.25 times the functional power the block uses 0.79% of the 2% limit, which leaves 1.21% of the supply, about
-14.5 mV at 1.2 V, for the chip grid up to the taps. The worst drop lies near the middle of the core, around
-(1,076, 1,153) um.
+At 1.25 times the functional power the block uses 0.83% of the 2% limit, which leaves 1.17% of the supply, about
+14.0 mV at 1.2 V, for the chip grid up to the taps. The worst drop lies near the middle of the core, around
+(1,312, 1,258) um.
 
 
 Hand-off
@@ -288,9 +288,9 @@ block's own netlist and not an abstract. The latency from a pair to ``m_axis_pai
 ``timing.txt`` times each mode and corner once more in OpenSTA, from the final netlist, sign-off's parasitics and
 the mode's hand-off SDC, and gives the worst path overall and the worst path from one register to another with
 startpoint, endpoint and slack. SRAMs count as registers here. The functional worst path at sign-off is a bound on
-``scan_in``, so the register-to-register row is the block's real functional margin. On run 10's layout with
-revision 0.1.4 it is 0.260 ns of setup at the slow corner, from ``u_lms.g_coef[0].applied[4]`` to
-``u_gain.product_ii[30]``. Sign-off read revision 0.1.3 in run 10 and found 0.703 ns on the same path.
+``scan_in``, so the register-to-register row is the block's real functional margin. In release 1.1 (run 14) it is
+0.641 ns of setup at the slow corner, from ``u_gain.xg[17]`` to ``u_equalizer.product_iq[0][31]``, against 0.542 ns
+for the worst path overall, from ``scan_in[8]``.
 
 Timing models
 -------------
@@ -423,8 +423,9 @@ The tolerance of 0.021 ns is the sum of two parts:
 A new layout whose lookups or timer gap grow past these parts fails the comparison. The row and a path report of
 its worst bit in both timers then show which part grew, and the tolerance is derived again the same way.
 
-The worst margins on run 10's layout, timed with revision 0.1.4, in ns. Every bus and scan figure beyond 1 ps comes
-from the slews above.
+The parts were derived on release 1.0's layout (run 10) timed with revision 0.1.4. On release 1.1 (run 14) the
+largest lookup estimate is 0.0027 ns and the worst margins are those below, in ns. Every bus and scan figure beyond
+1 ps comes from the slews above.
 
 .. list-table::
    :header-rows: 1
@@ -436,27 +437,27 @@ from the slews above.
      - pairs
      - bus or scan
    * - func slow
-     - -0.001 (hold)
-     - -0.001 (hold)
      - 0.000
-     - -0.010 (hold), -0.008 (late)
+     - 0.000
+     - 0.000
+     - -0.011 (hold), -0.009 (late)
    * - func typical
      - 0.000
      - 0.000
      - 0.000
-     - -0.009 (hold), -0.008 (late)
+     - -0.010 (hold), -0.008 (late)
    * - func fast
      - 0.000
      - 0.000
-     - -0.001 (late)
+     - 0.000
      - -0.004 (hold), -0.003 (late)
    * - shift slow
      -
      -
      -
-     - -0.018 (early), -0.009 (setup)
+     - -0.016 (early), -0.010 (setup)
    * - shift fast
      -
      -
      -
-     - -0.006 (early), -0.004 (setup)
+     - -0.004 (early), -0.004 (setup)
