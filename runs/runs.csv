@@ -13,3 +13,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 12,fd6c05e,make signoff (layout on the kit's views),+0.517,0,+0.091,0,0,737735,49718,FAIL electrical: SRAM clock pin slew 0.623 ns over 0.595 (leaf at sg13g2_buf_4) and record (1.0 figures); capture setup +1.238 under 1.0's +1.265
 12b,fd6c05e (with a slew bound in the clock balance step),"flow through routing (scratch build), stopped before the ECO stage",,,,,,,,"a bound of 0.47 ns on the estimated slew at direct clock sinks left the SRAM leaf at sg13g2_buf_4: the estimate read 0.397 ns where the routed net had 0.623 ns, so the bound was dropped"
 13,0623cc7,"flow, ECO and whole sign-off with --record (scratch build)",+0.542,0,+0.087,0,0,736900,49612,SRAM clock leaves keep sg13g2_buf_8: SIGNOFF PASS (29 passed); record written; shift variant and own checks pass
+14,7e85e9d,release (make signoff --record from a fresh clone; signoff --release),+0.542,0,+0.087,0,0,736900,49612,release 1.1 on the kit's views: SIGNOFF PASS with the release bars (30 passed); make signoff 29 passed with a record equal to run 13; shift variant and own checks pass
