@@ -22,8 +22,8 @@ The timing session
 
 ``report_view_timing.tcl`` reads and sets what sign-off's timing session does: the parasitics before the
 constraints and again after them, propagated clocks, on-chip variation, recovery, removal and clock gating checks,
-and the SRAMs left out of the registers whose mean clock arrival the port budgets count from (the constraints'
-helper finds them in the layout database, which ``sta`` has not, so the script names them). On the platform's
+and the SRAMs left out of the registers whose mean clock arrival the port budgets count from (the sign-off command's
+constraint procedures find them in the layout database, which ``sta`` has not, so the script names them). On the platform's
 views it gives sign-off's figures of run 10 (``build/handoff/timing.txt``) to the picosecond, all 18 of them.
 
 The old ``report_kit_timing.tcl`` read the constraints before the parasitics and counted the SRAMs' clock pins

@@ -75,8 +75,8 @@ proc revision {file pattern} {
 set cell_revision [revision $cell_lib {revision\s*:\s*"\$Revision:\s*([0-9.]+)}]
 set sram_revision [revision [lindex $sram_libs 0] {^\s*revision\s*:\s*([0-9.]+)}]
 
-# The sign-off command's constraint helper leaves the SRAMs out of the registers whose mean clock
-# arrival the port budgets count from, and asks the layout database for them, which sta lacks. Named
+# The sign-off command's constraint procedures leave the SRAMs out of the registers whose mean clock
+# arrival the port budgets count from, and ask the layout database for them, which sta lacks. Named
 # here, they are left out as at sign-off, and the budgets count from the same register.
 if {[info commands ::ord::get_db] eq ""} {
   namespace eval ::ord {}
