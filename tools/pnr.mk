@@ -182,12 +182,48 @@ pnr-clock-checks:
 	grep -m1 "faults in the clock tree" $(PNR_LOGS)/4_clock_checks_fault.log
 	grep "Clock tree checks:" $(PNR_LOGS)/4_clock_checks.log
 
-# Picture of the final design, after the ECO stage
+# Picture of a final design, by default release 1.2's after its ECO
+PNR_IMAGE_DEF ?= $(PNR_DIR)/capture_length/fbrx_align.def
 pnr-layout-image:
 	@test -n "$(PNR_VIEWER)" || { echo "openroad is not installed"; exit 1; }
-	@test -f $(PNR_ECO)/fbrx_align.def || { echo "no final design: run make signoff or make eco first"; exit 1; }
+	@test -f $(PNR_IMAGE_DEF) || { echo "no final design: run make signoff first"; exit 1; }
 	mkdir -p $(PNR_FIGURES)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_ECO)/fbrx_align.def LAYOUT_LEFS="$(PNR_LEFS)" \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_IMAGE_DEF) LAYOUT_LEFS="$(PNR_LEFS)" \
 	  FIGURE_DIR=$(PNR_FIGURES) $(PNR_VIEWER) -no_init -threads $(PNR_THREADS) -exit \
 	  $(abspath flow/layout_image.tcl) > $(PNR_LOGS)/6_layout_image.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/6_layout_image.log; exit 1; }
+
+# Release 1.2 ECO, the capture length, on the final design of release 1.1 as a
+# variant of its own. The first stage makes the change and routes it; the
+# second repairs what it reaches on sign-off's extraction of the first, which
+# PNR_CL_SPEF names, and writes the final design.
+PNR_CL_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/fbrx_align/capture_length
+PNR_CL_ROUTED  := $(PNR_DIR)/capture_length_routed
+PNR_CL         := $(PNR_DIR)/capture_length
+PNR_CL_SPEF    ?=
+
+.PHONY: pnr-eco-capture-length pnr-eco-capture-length-repair
+pnr-eco-capture-length:
+	@test -f $(PNR_ECO_RESULTS)/6_final.odb || { echo "no final design of release 1.1: run make eco first"; exit 1; }
+	rm -rf $(PNR_CL_RESULTS) $(PNR_CL_ROUTED) $(PNR_CL)
+	$(call pnr_flow,capture_length) run RUN_SCRIPT=$(abspath flow/eco_capture_length.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco_capture_length ECO_DB=$(PNR_ECO_RESULTS)/6_final.odb \
+	  ECO_CHAINS_IN=$(PNR_RESULTS)/scan_chains.txt
+	mkdir -p $(PNR_CL_ROUTED)
+	cp $(PNR_CL_RESULTS)/6_1_eco_route.def $(PNR_CL_ROUTED)/fbrx_align.def
+	cp $(PNR_CL_RESULTS)/6_1_eco_route.v $(PNR_CL_ROUTED)/fbrx_align.v
+	cp $(PNR_CL_RESULTS)/scan_chains.txt $(PNR_CL_ROUTED)/scan_chains.txt
+
+pnr-eco-capture-length-repair:
+	@test -f $(PNR_CL_RESULTS)/6_1_eco_route.odb || { echo "no routed ECO: run make pnr-eco-capture-length first"; exit 1; }
+	@test -n "$(PNR_CL_SPEF)" || { echo "set PNR_CL_SPEF to sign-off's parasitics of the routed ECO"; exit 1; }
+	rm -rf $(PNR_CL)
+	$(call pnr_flow,capture_length) run RUN_SCRIPT=$(abspath flow/eco_capture_length_repair.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco_capture_length_repair ECO_DB=$(PNR_CL_RESULTS)/6_1_eco_route.odb \
+	  ECO_SPEF_DIR=$(PNR_CL_SPEF)
+	$(call pnr_flow,capture_length) do-gds
+	mkdir -p $(PNR_CL)
+	cp $(PNR_CL_RESULTS)/6_final.def $(PNR_CL)/fbrx_align.def
+	cp $(PNR_CL_RESULTS)/6_final.gds $(PNR_CL)/fbrx_align.gds
+	cp $(PNR_CL_RESULTS)/6_final.v $(PNR_CL)/fbrx_align.v
+	cp $(PNR_CL_RESULTS)/scan_chains.txt $(PNR_CL)/scan_chains.txt

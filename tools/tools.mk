@@ -20,7 +20,7 @@ SYNTH_ARGS = top $(TOP) \
 	threads $(TOOL_THREADS)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	@scripts/content_stamp $@ design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl \
+	@scripts/content_stamp $@ $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl \
 		-- "$$($(SYNTH_TOOL) --version)" '$(SYNTH_ARGS)' 'units $(UNIT_MODULES)'
 
 # Old results go first, so that a failed run leaves nothing to be taken for a result
@@ -59,7 +59,7 @@ EQUIV_REMOVED_PORTS := scan_out
 # equiv_job(folder, netlist)
 define equiv_job
 $(1)/inputs.sha256: $(2) $(SYNTH_NETLIST) FORCE
-	@scripts/content_stamp $$@ design.json $(RTL_FILES) $(2) $(SYNTH_NETLIST) \
+	@scripts/content_stamp $$@ $(DESIGN_JSON) $(RTL_FILES) $(2) $(SYNTH_NETLIST) \
 		tools/equiv/job.yaml.in tools/equiv/make_job.py \
 		-- "$$$$($(EQUIV_TOOL) --version)" "$$$$($(SYNTH_TOOL) --version)" \
 		'$(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' '$(CLOCK_PORTS)' '$(EQUIV_CONSTANTS)' \
@@ -89,6 +89,10 @@ endef
 
 $(eval $(call equiv_job,$(EQUIV_SYNTH_DIR),$(SYNTH_NETLIST)))
 $(eval $(call equiv_job,$(EQUIV_DIR),$(PLACED_NETLIST)))
+
+# A final netlist, by default the layout's, against the RTL
+EQUIV_FINAL_NETLIST ?= $(PNR_ECO)/$(TOP).v
+$(eval $(call equiv_job,$(BUILD)/equiv-final,$(EQUIV_FINAL_NETLIST)))
 
 # The placed database as a netlist, for the equivalence check
 $(PLACED_NETLIST): $(PLACED_DB)
