@@ -19,15 +19,18 @@ SHELL := /bin/bash
 # Design, from design.json
 #
 
-design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+# DESIGN_JSON names a patched copy's description for the ECO's own synthesis and checks
+DESIGN_JSON ?= design.json
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
 
 RTL_FILES    := $(call design_field,["files"])
 RTL_INCLUDES := $(call design_field,["inc"])
 MACROS       := $(call design_field,["macros"])
-CLOCK_PORTS  := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+CLOCK_PORTS  := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 
 ifeq ($(strip $(RTL_FILES)),)
-$(error design.json lists no RTL files)
+$(error $(DESIGN_JSON) lists no RTL files)
 endif
 
 # Top-level parameters for trials, such as RTL_PARAMETERS=TAPS=4; empty takes the RTL's defaults
@@ -79,8 +82,28 @@ PLACED_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
 SCAN_SIM_DIR := $(BUILD)/scan-shift
 include tools/scan_sim.mk
 
-# Hand-off views of the final layout
+# Hand-off views of release 1.2, from the ECO's final layout, its sign-off and its scan shift
+# simulation. make handoff-1.1 builds release 1.1's views from its own layout into handoff-1.1.
+HANDOFF_DEF           ?= $(PNR_DIR)/capture_length/$(TOP).def
+HANDOFF_GDS           ?= $(PNR_DIR)/capture_length/$(TOP).gds
+HANDOFF_NETLIST       ?= $(PNR_DIR)/capture_length/$(TOP).v
+HANDOFF_DB            ?= $(PNR_CL_RESULTS)/6_final.odb
+HANDOFF_CHAINS        ?= $(PNR_DIR)/capture_length/scan_chains.txt
+HANDOFF_SIGNOFF       ?= $(SIGNOFF_DIR)/$(TOP)_capture_length
+HANDOFF_SIGNOFF_SHIFT ?= $(SIGNOFF_DIR)/$(TOP)_capture_length-shift
+HANDOFF_SCAN_SIM      ?= $(BUILD)/capture_length/scan-shift
 include tools/handoff.mk
+
+RELEASE_1_1_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff-1.1 HANDOFF_WORK=$(BUILD)/handoff-1.1-work \
+	HANDOFF_DEF=$(PNR_ECO)/$(TOP).def HANDOFF_GDS=$(PNR_ECO)/$(TOP).gds HANDOFF_NETLIST=$(PNR_ECO)/$(TOP).v \
+	HANDOFF_DB=$(PNR_ECO_RESULTS)/6_final.odb HANDOFF_CHAINS=$(PNR_RESULTS)/scan_chains.txt \
+	HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/$(TOP) HANDOFF_SIGNOFF_SHIFT=$(SIGNOFF_DIR)/$(TOP)-shift \
+	HANDOFF_SCAN_SIM=$(SCAN_SIM_DIR)
+
+.PHONY: handoff-1.1
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff $(RELEASE_1_1_HANDOFF)
+	$(MAKE) --no-print-directory handoff-faults $(RELEASE_1_1_HANDOFF)
 
 # Synthesis and equivalence rules
 include tools/tools.mk
@@ -171,16 +194,36 @@ eco: routed-parasitics
 # Flags of the whole sign-off run, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Every part runs even when an earlier one fails; the target fails if any did.
+# Release 1.1, then its ECO. The ECO's layout is made while release 1.1's whole sign-off runs, and
+# release 1.1's shift variant, own checks and hand-off run beside the ECO's whole sign-off, so that
+# one whole sign-off runs at a time. Every part runs even when an earlier one fails, and the target
+# fails if any did. A part that ran beside another leaves its log in SIGNOFF_LOGS.
+SIGNOFF_LOGS = $(BUILD)/signoff-logs
+
 signoff: synth place
 	$(MAKE) --no-print-directory pnr-final
 	$(MAKE) --no-print-directory eco
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
+	{ $(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco-layout; } \
+		> $(SIGNOFF_LOGS)/eco-layout.log 2>&1 & layout=$$!; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	wait $$layout || { status=1; echo "signoff: the ECO's layout failed"; }; \
+	tail -n 5 $(SIGNOFF_LOGS)/eco-layout.log; \
+	$(MAKE) --no-print-directory release-1.1-checks > $(SIGNOFF_LOGS)/release-1.1-checks.log 2>&1 & checks=$$!; \
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	wait $$checks || { status=1; echo "signoff: release 1.1's checks failed"; }; \
+	grep -e '^SIGNOFF' -e '^PASS' -e '^FAIL' -e 'handoff:' $(SIGNOFF_LOGS)/release-1.1-checks.log || true; \
+	$(MAKE) --no-print-directory eco-finish || status=1; \
+	exit $$status
+
+# Release 1.1's shift variant, own checks and hand-off
+.PHONY: release-1.1-checks
+release-1.1-checks:
+	status=0; \
 	$(SIGNOFF_RUN) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(SIGNOFF_DIR)/$(TOP)-shift || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-faults || status=1; \
+	$(MAKE) --no-print-directory handoff-1.1 || status=1; \
 	exit $$status
 
 # The final layout timed on the layout flow platform's views, which sign-off of release 1.0 read, and on
@@ -235,8 +278,10 @@ $(VIEW_DIR)/lef_sram512x64.txt: FORCE
 	python3 scripts/compare_views.py lef $(VIEW_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	  $(VIEW_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef > $@
 
+# The four-state reset check of the RTL that the layout implements
+FINAL_CHECKS_XCHECK ?= xcheck
 FINAL_CHECKS := final-scan final-shift-hold final-scan-shift final-clock-tree final-hold-buffers \
-	final-outline final-taps xcheck
+	final-outline final-taps $(FINAL_CHECKS_XCHECK)
 
 .PHONY: final-checks $(FINAL_CHECKS)
 final-checks: $(FINAL_CHECKS)
@@ -274,6 +319,122 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 	$(MAKE) xcheck
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) eco-bench BENCH_CHECKS=lock,design,bench,mutants
+	@echo "ci: 8 passed, 0 failed"
 
 FORCE:
+
+#
+# Release 1.2: the capture length, a functional ECO on release 1.1's final layout
+#
+# The patches in eco/capture_length/ go onto a copy of the tree below the build folder. The copy
+# is the ECO's design: its bench, mutants, coverage and equivalence run on it, and it is
+# synthesized as the ECO's reference netlist. rtl/ itself stays as release 1.1 froze it.
+
+ECO_NAME    := capture_length
+ECO_DIR     := $(BUILD)/$(ECO_NAME)
+ECO_TREE    := $(ECO_DIR)/tree
+ECO_DESIGN  := $(ECO_DIR)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_COPIED  := design.json rtl tb model tests/cases
+ECO_CONFIG  := signoff/$(TOP)_$(ECO_NAME).toml
+ECO_SIGNOFF  = signoff run $(ECO_CONFIG) -D build=$(BUILD)
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+ECO_MAKE     = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) BUILD=$(ECO_DIR)
+
+$(ECO_DIR)/tree.sha256: FORCE
+	@mkdir -p $(@D)
+	@scripts/content_stamp $@ $(ECO_PATCHES) scripts/eco_design.py \
+		$$(find $(ECO_COPIED) -type f | sort)
+
+$(ECO_DESIGN): $(ECO_DIR)/tree.sha256
+	test -n "$(ECO_PATCHES)"
+	rm -rf $(ECO_TREE) $@
+	mkdir -p $(ECO_TREE)/tests
+	cp -r design.json rtl tb model $(ECO_TREE)/
+	cp -r tests/cases $(ECO_TREE)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_TREE)/design.json $(ECO_TREE) > $@.tmp
+	mv $@.tmp $@
+
+.PHONY: eco-tree eco-synth eco-bench eco-xcheck
+eco-tree: $(ECO_DESIGN)
+
+# The reference netlist of the ECO
+eco-synth: $(ECO_DESIGN)
+	$(ECO_MAKE) $(ECO_NETLIST)
+
+eco-bench: $(ECO_DESIGN)
+	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/$(ECO_NAME)-bench
+
+# Four-state reset check of the patched RTL
+eco-xcheck: $(ECO_DESIGN)
+	$(ECO_MAKE) xcheck SIM_BUILD=$(ECO_DIR)/tb \
+		XCHECK_FILES="$(ECO_TREE)/tb/fbrx_tb_pkg.sv $(ECO_TREE)/tb/reset_xcheck_tb.sv"
+
+# The layout of the ECO: the change routed on release 1.1's final design, sign-off's extraction of
+# it, and the repair on that extraction that gives the final design
+ECO_ROUTED_SIGNOFF_DIR := $(SIGNOFF_DIR)/$(ECO_NAME)-routed
+
+.PHONY: eco-layout
+eco-layout: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory pnr-eco-capture-length
+	$(ECO_SIGNOFF) -D eco_layout=capture_length_routed -j $(SIGNOFF_CORES) --only parasitics \
+		--out $(ECO_ROUTED_SIGNOFF_DIR)
+	@ls $(ECO_ROUTED_SIGNOFF_DIR)/parasitics/*.spef > /dev/null || { echo "no parasitics in $(ECO_ROUTED_SIGNOFF_DIR)"; exit 1; }
+	$(MAKE) --no-print-directory pnr-eco-capture-length-repair \
+		PNR_CL_SPEF=$(abspath $(ECO_ROUTED_SIGNOFF_DIR)/parasitics)
+
+# The ECO's own checks and views, with the release 1.1 rules pointed at the ECO's layout, its
+# sign-off runs and folders of its own
+ECO_LAYOUT     := $(PNR_DIR)/$(ECO_NAME)
+ECO_SIGNOFF_OUT := $(SIGNOFF_DIR)/$(TOP)_$(ECO_NAME)
+ECO_FINAL = FINAL_NETLIST=$(ECO_LAYOUT)/$(TOP).v FINAL_DEF=$(ECO_LAYOUT)/$(TOP).def \
+	FINAL_CHAINS=$(ECO_LAYOUT)/scan_chains.txt SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	SCAN_SIM_DIR=$(ECO_DIR)/scan-shift
+.PHONY: eco-checks eco-equiv eco-handoff signoff-eco
+eco-checks:
+	$(MAKE) --no-print-directory -k final-checks $(ECO_FINAL) FINAL_CHECKS_XCHECK=eco-xcheck
+
+# The ECO's final netlist against the patched RTL
+eco-equiv: $(ECO_DESIGN)
+	$(ECO_MAKE) $(ECO_DIR)/equiv-final/proved EQUIV_FINAL_NETLIST=$(ECO_LAYOUT)/$(TOP).v
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-faults
+
+# The ECO from release 1.1's final design: its reference netlist, its layout, the whole sign-off of
+# its configuration, then eco-finish: the shift variant, the own checks, equivalence and the hand-off
+signoff-eco: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
+	status=0; \
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-finish || status=1; \
+	exit $$status
+
+# The reset check must fail on a second copy whose BANKS has no reset
+.PHONY: eco-xcheck-fault
+eco-xcheck-fault: $(ECO_DESIGN)
+	rm -rf $(ECO_DIR)/xcheck-fault
+	mkdir -p $(ECO_DIR)/xcheck-fault
+	cp -r $(ECO_TREE) $(ECO_DIR)/xcheck-fault/tree
+	patch -s -p1 -d $(ECO_DIR)/xcheck-fault/tree < tests/faults/capture_length_reset.patch
+	python3 scripts/eco_design.py $(ECO_DIR)/xcheck-fault/tree/design.json $(ECO_DIR)/xcheck-fault/tree \
+		> $(ECO_DIR)/xcheck-fault/design.json
+	if $(MAKE) --no-print-directory xcheck DESIGN_JSON=$(ECO_DIR)/xcheck-fault/design.json \
+		BUILD=$(ECO_DIR)/xcheck-fault SIM_BUILD=$(ECO_DIR)/xcheck-fault/tb \
+		XCHECK_FILES="$(ECO_DIR)/xcheck-fault/tree/tb/fbrx_tb_pkg.sv $(ECO_DIR)/xcheck-fault/tree/tb/reset_xcheck_tb.sv"; \
+	then echo "eco-xcheck-fault: the reset check passed with BANKS unreset"; exit 1; fi
+	grep -m 1 'XCHECK FAIL' $(ECO_DIR)/xcheck-fault/tb/xcheck/xcheck.log
+
+.PHONY: eco-finish
+eco-finish:
+	status=0; \
+	$(ECO_SIGNOFF) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(ECO_SIGNOFF_OUT)-shift || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-xcheck-fault || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	exit $$status
