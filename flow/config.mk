@@ -197,6 +197,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # leave their data inputs only 25 ps of hold at the fast corner.
 export ECO_HOLD_MARGIN = 0.05
 
+# Release 1.2's functional ECO pads the endpoints that its change reaches to
+# 0.10 ns of hold on sign-off's extraction, above the release's hold targets
+# of +0.083 ns (shift and capture, fast corner) with room for the pads' own
+# wires. An endpoint under 0.55 ns of setup stops it, since the functional
+# target at the slow corner is +0.522 ns.
+export ECO_CHANGE_HOLD_MARGIN  = 0.10
+export ECO_CHANGE_HOLD_CELL    = sg13g2_dlygate4sd1_1
+export ECO_CHANGE_SETUP_MARGIN = 0.55
+
 #
 # Finishing
 #
