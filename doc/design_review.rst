@@ -5,9 +5,9 @@ Design review
 The plan was reviewed against the requirements before design work started. Each case was worked through step by
 step, covering area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans and the design's own hazards. Only faults that could be shown with a failing case were kept. A
-second reading of the fixed plan found six more (R2-1 to R2-6). The specification contains every fix below, and the
-RTL, constraints, flow settings and the built clock tree carry all of them. The clock tree rules of rows 10 and 13
-are built and measured in runs 07 and 08.
+second reading of the fixed plan found six more (R2-1 to R2-6). The specification contains every fix of these two
+readings, and the RTL, constraints, flow settings and the built clock tree carry all of them. The clock tree rules
+of rows 10 and 13 are built and measured in runs 07 and 08.
 
 The "covered by" column names the test or script that exercises each case and the run that shows it on the built
 design. Run 08 is the whole sign-off from a clean checkout, with the project's own checks on the final netlist and
@@ -192,10 +192,81 @@ partial sign-off run on the commit that added them. Run 08, made before they cam
        observation word returns it.
      - Fixed. ``readback``, which fails when the kept half is removed (planted fault ``kept_half.patch``).
 
-Every row is now closed on the built design. Run 08 passes every check of the sign-off command on both
-configurations, and every one of the project's own checks on the final netlist and layout. The skew of row 10 was
-the last item open. It stood at 0.612 ns at the slow corner in run 06, because the leaves that drive SRAM and flop
-pins directly came early, and the delay cells ahead of those leaves brought it to 0.392 ns (runs 07 and 08). No port
-register offset entry was needed for row 11, because sign-off's clocks check passes with the scan ports timed from
-port ``clk``. The ``workload`` and ``registers`` runs cover the throughput and the register map rather than a
+Rows 1 to 13 and R2-1 to R2-6 are closed on the built design. Run 08 passes every check of the sign-off command on
+both configurations, and every one of the project's own checks on the final netlist and layout. The skew of row 10
+was the last item open. It stood at 0.612 ns at the slow corner in run 06, because the leaves that drive SRAM and
+flop pins directly came early, and the delay cells ahead of those leaves brought it to 0.392 ns (runs 07 and 08). No
+port register offset entry was needed for row 11, because sign-off's clocks check passes with the scan ports timed
+from port ``clk``. The ``workload`` and ``registers`` runs cover the throughput and the register map rather than a
 finding, and are not listed against one except where named above.
+
+
+Release 1.2 plan
+================
+
+The release 1.2 plan (*fbrx_align specification*, Release 1.2: capture length) was read against the requirements,
+the specification and the RTL of the capture controller and the bus slave. The scan budgets were computed again
+for the six new flops, which leave G0 at 34.1% and the chains within 1.9% of one another. The review found five
+more faults, rows 14 to 18, and the specification contains their fixes.
+
+The ECO's bench runs on the patched copy of the tree and adds the run ``capture_length`` to the eleven above. The
+ECO run (run 16) is the layout ECO on release 1.1's final design with its own sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - ``pair_index`` counts on every taken pair and returned to 0 only by wrapping after 4,095. With BANKS = 0,
+       capture 1 ends at index 511 and leaves 512, so capture 2 writes its pair 0 into bank 1 (0x9000), runs to
+       the wrap and takes 4,096 pairs. Its tlast and CAPTURE_DONE come 3,584 pairs late, and it overwrites banks 1
+       to 7 and makes their reads wait.
+     - high
+     - ``pair_index`` restarts at 0 after the last pair. The estimate rises to about 50 cells.
+     - ``capture_length`` (two short captures back to back, continuous short captures, a short capture followed by
+       a full one and the reverse). The short-capture vector case, which the reference model generates with
+       continuous short captures.
+   * - 15
+     - The plan first said that a write while a capture is armed applies to the next capture. The copy loads at
+       pair 0, so an armed capture that waits out a hold-off takes the new length. A write performed in the cycle
+       of pair 0 loads BANKS on the same edge as the copy, which takes the old value.
+     - medium
+     - BANKS is sampled at the edge that ends the cycle of pair 0. A write performed before that cycle, also while
+       the capture is armed, applies to that capture, and one performed in that cycle or later to the next.
+     - The CAPTURE_LENGTH rows of *fbrx_align interface*, Where requests meet. ``capture_length`` with a write
+       while armed, in the cycle of pair 0, during a capture and in the cycle of the last pair.
+   * - 16
+     - Release 1.1 splits a cluster above 30 fF of gate load as well as above eight flops, to keep the gate's
+       output slew within 150 ps (run 05 failed at 216.8 ps). Three more scan-flop clock pins on a cluster of
+       28 fF give about 40 fF. A fallback gate and leaf buffer would be new tree cells, which the frozen check of
+       the clock tree fails.
+     - medium
+     - A new flop joins a cluster only if the cluster stays at eight flops and 30 fF or less. Otherwise a gate is
+       cloned on a leaf with a free slot. New gates and leaves are listed with the new flops under the frozen
+       table's exceptions.
+     - Sign-off's clocks and electrical checks and the frozen check on the ECO layout, and the clock insertion and
+       skew check (``scripts/check_clock_tree.tcl``), in the ECO run (run 16).
+   * - 17
+     - The nets from BANKS in the register file to its copy at the capture stack run 1.3 to 1.9 mm by the plan's
+       estimate, and the plan rerouted, filled and wrote GDS with no antenna step.
+     - medium
+     - Antennas are repaired and the nets routed again until none is left, before fill. Diodes count in
+       ``cells_added``.
+     - Sign-off's antenna, DRC and routing checks on the ECO layout, in the ECO run (run 16).
+   * - 18
+     - The target of release 1.1's hold less 0.02 ns (+0.067 ns functional, +0.083 ns shift and capture, at the
+       fast corner) lies above the ECO stage's 0.05 ns hold pad. New scan hops into and out of the new flops are
+       the class of path that failed hold in run 04.
+     - low
+     - The ECO repairs what it touched on sign-off's extraction, with 0.10 ns of margin, which is enough for the
+       target. The target stands.
+     - Sign-off's slack check on the ECO layout, and the before-and-after table in the record of the ECO run
+       (run 16).
+
+Rows 14 to 18 are checked by the bench runs, the vector case and the ECO run (run 16) named above. None of them is
+closed yet.

@@ -241,10 +241,10 @@ While ``RUN`` is 0 or the core is in reset the inputs are ignored.
    * - ``m_axis_pair``
      - reference word in [31:0], observation word in [63:32], each with I in its lower half
 
-``m_axis_pair_tvalid`` is high for one cycle per captured pair and ``m_axis_pair_tlast`` marks pair 4095 of each
-capture. Pairs leave in capture order, two cycles after the cycle in which the pair is formed. There is no
-backpressure, so the receiver must accept every beat. ``m_axis_pair_tdata`` holds its last value while ``tvalid``
-is low and resets to 0. While the core is in reset ``m_axis_pair_tvalid`` is 0.
+``m_axis_pair_tvalid`` is high for one cycle per captured pair and ``m_axis_pair_tlast`` marks the last pair of
+each capture (see Registers). Pairs leave in capture order, two cycles after the cycle in which the pair is formed.
+There is no backpressure, so the receiver must accept every beat. ``m_axis_pair_tdata`` holds its last value
+while ``tvalid`` is low and resets to 0. While the core is in reset ``m_axis_pair_tvalid`` is 0.
 
 
 AXI4-Lite
@@ -290,7 +290,8 @@ Registers
 =========
 
 Byte strobes are honoured on every writable field. A byte whose strobe is low keeps its value, and W1C bits or
-CAPTURE_START in it are not acted on. Bits not listed read 0 and ignore writes.
+CAPTURE_START in it are not acted on. A CAPTURE_LENGTH write, for example, changes BANKS only with strobe 0 set.
+Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +380,7 @@ CAPTURE_START in it are not acted on. Bits not listed read 0 and ignore writes.
      - CAPTURE_DONE
      - W1C
      - 0
-     - pair 4095 of a capture was taken
+     - the last pair of a capture was taken
    * -
      -
      - [8]
@@ -498,7 +499,8 @@ CAPTURE_START in it are not acted on. Bits not listed read 0 and ignore writes.
      - pairs
      - RO
      - 0
-     - pairs taken by the current capture, 1 at pair 0 and 4,096 at its end, held until the next pair 0
+     - pairs taken by the current capture, 1 at pair 0 and 512 * (BANKS + 1) at its last pair, held until the
+       next pair 0
    * -
      -
      - [31:16]
@@ -513,6 +515,13 @@ CAPTURE_START in it are not acted on. Bits not listed read 0 and ignore writes.
      - RO
      - 0
      - hold-off count, held while ``RUN`` is 0
+   * - 0x038
+     - CAPTURE_LENGTH
+     - [2:0]
+     - BANKS
+     - RW
+     - 7
+     - capture length in banks of 512 pairs, 512 * (BANKS + 1) pairs from bank 0 upward
 
 After reset DELAY_APPLIED reads 0x00010040 (D = 64, s = 1, mu = 0), LOOP_GAINS 0x0000CAC8 and GAIN 0x00004000.
 ``TAPS`` is 2, so the centre tap ``mc`` is 0. EQ_COEF_0 reads 0x00004000 and EQ_COEF_1 reads 0. EQ_COEF_2 and
@@ -534,14 +543,28 @@ value. A write to DELAY, GAIN or EQ_COEF_k reloads the accumulator from the regi
 strobe is set, which clears the accumulator bits below the register. The split-stage values of ``D``, ``s`` and
 ``mu`` are shown in DELAY_APPLIED.
 
+CAPTURE_LENGTH was added by the release 1.2 ECO. Release 1.1's netlist reads 0 at 0x038 and ignores writes there.
+A capture takes 512 to 4,096 pairs in whole banks, and with BANKS = 7 the block behaves exactly as release 1.1.
+``rst_n`` sets BANKS to 7 like the other core registers, and ``s_axil_aresetn`` alone leaves it.
+
+BANKS is sampled at the edge that ends the cycle of pair 0 and holds for the whole capture. A write performed
+before that cycle applies to that capture, also while the capture is armed and waits for pair 0. A write performed
+in the cycle of pair 0 or later applies to the next capture. Where a pair number or a count depends on BANKS, it
+uses the value that the capture sampled. The last pair of a capture is therefore pair 512 * (BANKS + 1) - 1, and
+every capture starts again with pair 0 in bank 0, whatever the length of the one before.
+
 
 Capture memory
 ==============
 
-Pair ``n`` (0 to 4,095) of the current or last capture is read at 0x8000 + 8n (reference word) and 0x8004 + 8n
-(observation word). It lies in bank ``n[11:9]`` at address ``n[8:0]``. The banks are not cleared by either reset,
-and readback works with ``RUN`` at 0. A word of a pair that the current capture has not yet written holds the data
-of an earlier capture, or an undefined value after power-up.
+Pair ``n`` of the current or last capture, for ``n`` below its length, is read at 0x8000 + 8n (reference word) and
+0x8004 + 8n (observation word). It lies in bank ``n[11:9]`` at address ``n[8:0]``. The banks are not cleared by
+either reset, and readback works with ``RUN`` at 0. A word of a pair that the current capture has not yet written
+holds the data of an earlier capture, or an undefined value after power-up.
+
+A short capture does not write the banks above its length. They keep the data of an earlier capture, or an
+undefined value after power-up, and their reads never wait, because a read waits only while its own bank is
+written. Reads of pairs below the length follow the rules below.
 
 A read of bank ``b`` takes place in any core cycle in which bank ``b`` is not written. A capture writes each bank
 for at most 512 consecutive cycles, so a read waits at most 512 core cycles (4.5 us) on top of its own access.
@@ -584,7 +607,18 @@ Where requests meet
      - Pair 0 waits until no step is pending. In continuous mode the step falls between two captures and the
        next capture starts after the step's hold-off.
    * - CONTINUOUS cleared during a capture
-     - The capture runs to pair 4095 and is not re-armed.
+     - The capture runs to its last pair and is not re-armed.
+   * - CAPTURE_LENGTH write while a capture is armed and waits for pair 0 (for example for a pending step of ``D``
+       and its hold-off)
+     - The write applies to that capture.
+   * - CAPTURE_LENGTH write performed in the cycle of pair 0
+     - The capture keeps the old length, because BANKS is loaded on the same edge that samples it. The write
+       applies to the next capture.
+   * - CAPTURE_LENGTH write during a capture
+     - The capture keeps its length. The write applies to the next capture.
+   * - CAPTURE_LENGTH write performed in the cycle of the last pair
+     - The capture ends at its own last pair. The write applies to the next capture, since that capture takes its
+       pair 0 in a later cycle, also when continuous mode re-arms at the last pair.
    * - ``RUN`` cleared during a capture
      - No pair is valid while ``RUN`` is 0. When ``RUN`` returns, the hold-off loaded in the first RUN cycle runs
        out and the capture goes on with the next valid pair.

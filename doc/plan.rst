@@ -6,8 +6,8 @@ fbrx_align lines up the observation samples of the feedback receiver with the re
 actuator, so that the coefficient estimator downstream receives matched pairs. We delay the reference by whole
 samples in an SRAM ring. The observation is moved by fractions of a sample in a cubic Farrow resampler, scaled by a
 complex gain and shaped by an adaptive complex FIR equalizer. Three loops steer the delay, the gain and the
-equalizer from the error between the two paths. Aligned pairs are written into eight capture banks and leave on a
-stream at the same time.
+equalizer from the error between the two paths. Aligned pairs are written into up to eight capture banks and leave
+on a stream at the same time.
 
 The block is one flat level in IHP SG13G2 with a 115 MHz core clock and ten SRAMs. The signed-off RTL synthesizes
 to 38,669 cells (run 08). The routed design holds 49,027 placed cells with 730,926 um2 of cell area, once the scan
@@ -317,9 +317,9 @@ repeats or skips one reference sample, and the matching change of ``s`` repeats 
 The pair stays aligned, but both sample sequences lose their even spacing at that point, which corrupts the
 equalizer history and, during a capture, the captured sequence. So ``D`` never steps during a capture, and the
 extended range lets the Farrow follow at least half a sample of drift (4.3 ns at 115 MS/s) within the 36 us of a
-capture. Outside a capture ``D`` steps only when ``r`` leaves [-0.5, 1.5), and then to ``floor(W)``, which brings
-``r`` back into [0, 1). The half sample of hysteresis on each side keeps ``D`` from toggling while ``W`` sits near
-an integer. Every step loads the hold-off counter.
+full capture. Outside a capture ``D`` steps only when ``r`` leaves [-0.5, 1.5), and then to ``floor(W)``, which
+brings ``r`` back into [0, 1). The half sample of hysteresis on each side keeps ``D`` from toggling while ``W``
+sits near an integer. Every step loads the hold-off counter.
 
 ``D(c+1)`` drives the ring read in cycle c + 1. ``s`` and ``mu`` pass four more registers and reach the Farrow in
 cycle c + 5. The ring read reaches the pair register 14 + mc cycles later and the Farrow window 10 + mc cycles
@@ -407,28 +407,36 @@ The pair of cycle n is ``{y(n), d_err(n)}``, observation in bits [63:32] and ref
 
 Writing 1 to CAPTURE_START arms a capture, unless one is already armed or in progress, in which case the write is
 ignored. The armed capture takes pair 0 in the first cycle in which the pair is valid and no step of ``D`` is
-pending (``step_request`` low). Every later valid pair takes the next index, up to pair 4095, which ends the capture
-and sets CAPTURE_DONE. Pair ``p`` goes to bank ``p[11:9]`` at address ``p[8:0]``. It is registered in
-``capture_ctrl`` in cycle n + 1 and in the bank's channel in n + 2, when the SRAM write takes place. Only one bank
-is written in any cycle. With CONTINUOUS set the capture re-arms at its end, and the next capture starts by the
-same rule.
+pending (``step_request`` low). Every later valid pair takes the next index, up to the last pair
+``512 * (BANKS + 1) - 1``, which ends the capture and sets CAPTURE_DONE. BANKS is the field of CAPTURE_LENGTH, so a
+capture takes whole banks, from 512 to 4,096 pairs, and always fills them from bank 0 upward. Pair ``p`` goes to
+bank ``p[11:9]`` at address ``p[8:0]``. It is registered in ``capture_ctrl`` in cycle n + 1 and in the bank's
+channel in n + 2, when the SRAM write takes place. Only one bank is written in any cycle. With CONTINUOUS set the
+capture re-arms at its last pair, and the next capture starts by the same rule.
+
+The length is sampled with pair 0. ``capture_ctrl`` copies BANKS at the edge that ends the cycle of pair 0, and the
+capture uses that copy to its end. A CAPTURE_LENGTH write performed before that cycle therefore applies to the
+capture, also while it is armed and waits out a pending step and its hold-off. A write performed in the cycle of
+pair 0 loads BANKS on the same edge as the copy, which still takes the old value, so that write and every later
+one apply to the next capture. After the last pair the index restarts at 0, and every capture starts with pair 0
+in bank 0 whatever the length of the one before. A short capture leaves the banks above its length as they were.
 
 ``capture_in_progress`` is a register in ``capture_ctrl``. It is set by the edge that ends the cycle of pair 0 and
-cleared by the edge that ends the cycle of pair 4095, and it blocks every step of ``D`` in between. Because pair 0
-waits while a step is pending, a capture never starts in the cycle in which ``D`` steps, and no step falls inside a
-capture. In continuous mode a step that became due during a capture happens in the cycle after pair 4095, and the
-next capture takes its pair 0 once the hold-off of that step has run out. A capture therefore holds consecutive
-samples unless an input gap or a pause of ``RUN`` stops it. It then continues with the next valid pair after the
-hold-off, and the captured pairs stay aligned. A capture always holds 4,096 valid pairs.
+cleared by the edge that ends the cycle of the last pair, and it blocks every step of ``D`` in between. Because
+pair 0 waits while a step is pending, a capture never starts in the cycle in which ``D`` steps, and no step falls
+inside a capture. In continuous mode a step that became due during a capture happens in the cycle after the last
+pair, and the next capture takes its pair 0 once the hold-off of that step has run out. A capture therefore holds
+consecutive samples unless an input gap or a pause of ``RUN`` stops it. It then continues with the next valid pair
+after the hold-off, and the captured pairs stay aligned. A capture always holds its full length of valid pairs.
 
-The CAPTURE register counts the pairs taken by the current capture. The count becomes 1 at pair 0 and 4,096 at pair
-4095, and it keeps that value until the next capture takes its pair 0. The count of completed captures steps at
-pair 4095.
+The CAPTURE register counts the pairs taken by the current capture. The count becomes 1 at pair 0 and reaches the
+capture's length at the last pair, and it keeps that value until the next capture takes its pair 0. The count of
+completed captures steps at the last pair.
 
 The stream carries every captured pair in capture order, with ``m_axis_pair_tvalid`` high for one cycle per pair
-and ``m_axis_pair_tlast`` on pair 4095. The pair of cycle n leaves in cycle n + 2, through the capture register and
-then the stream register. There is no backpressure. ``capture_ctrl`` has no ``RUN`` input, so readback works with
-``RUN`` at 0.
+and ``m_axis_pair_tlast`` on the last pair. The pair of cycle n leaves in cycle n + 2, through the capture
+register and then the stream register. There is no backpressure. ``capture_ctrl`` has no ``RUN`` input, so readback
+works with ``RUN`` at 0.
 
 
 Latency
@@ -1016,3 +1024,109 @@ built tree with the scan ports timed from port ``clk`` (run 08).
 
 In capture mode every group takes ``clk`` itself, and the scan and functional pins are timed as tester pins against
 the mean arrival of ``scan_clk``.
+
+
+Release 1.2: capture length
+===========================
+
+Release 1.2 lets software shorten a capture to a whole number of banks, so that the coefficient estimator can work
+on shorter records between its updates while tracking. The length is BANKS in bits [2:0] of the new register
+CAPTURE_LENGTH at 0x038 (*fbrx_align interface*, Registers). It is a register of its own rather than spare bits of
+CTRL, because software writes CTRL as a whole word and would shorten its captures without knowing. BANKS resets to
+7, and at 7 every behaviour of release 1.1 is unchanged, reset included. The change is made as an ECO on the
+signed-off layout of release 1.1.
+
+Logic
+-----
+
+BANKS is held in ``capture_length`` on the core side of ``lite_slave``, in G2. Its write decode ``length_write`` is
+a register write of word 14 with strobe 0 set. The register is clocked by the core response clock gate, the one
+whose enable is ``done``. That gate is open in every cycle that performs a register write, so the register needs no
+gate of its own. ``rst_n`` sets BANKS to 7 with the other core registers, and ``s_axil_aresetn`` leaves it. The read
+multiplexer gains word 14, which returns BANKS in [2:0] and 0 above.
+
+``capture_ctrl`` keeps a copy, ``length_copy``, in G0 on its control clock. The copy is loaded with pair 0
+(``take & armed``), and the last-pair compare takes ``pair_index[11:9]`` against it where release 1.1 compared
+with 7. The copy holds the length for the whole capture, whatever the bus writes in the meantime.
+
+``pair_index`` now restarts at 0 after the last pair. In release 1.1 it returned to 0 only by wrapping after pair
+4095, so a short capture would leave the next one starting in a later bank.
+
+The plan estimated 6 flops and about 45 gates, so about 50 cells, before hold pads and antenna diodes. Written
+cell by cell against release 1.1's netlist, the change needs 24 gates besides the 6 flops, because it reuses the
+register-space and write terms that release 1.1 already decodes and, since the last pair always ends in 511, clears
+only bits 11 to 9 of the index.
+
+Build
+-----
+
+The RTL of release 1.1 stays frozen, and make still rebuilds release 1.1's database. The release 1.2 changes to
+the RTL, the testbench, the reference model and the vector cases are patches in ``eco/capture_length/``. Make
+applies them to a copy of the tree and synthesizes the copy as the ECO's reference netlist. The ECO's bench,
+mutants, coverage and equivalence all run on that copy.
+
+The ECO script starts from release 1.1's final database, after the timing ECO stage, and goes through these steps:
+
+1. The new cells are placed on free sites next to their loads. No cell of release 1.1 moves.
+2. The new flops are made scan flops and stitched into a G2 section and a G0 section of the chains, so a chain
+   still runs only from a later group into an earlier one.
+3. Each new flop joins an existing gated-clock cluster only where that cluster stays at eight flops and 30 fF of
+   gate load or less. Otherwise it gets a new gate, cloned like the others, on a leaf with a free slot.
+4. The touched nets are routed incrementally on Metal2 to Metal5, and sign-off extracts the result. TopMetal1 is
+   left out because its few tracks over the capture stack carry the clock trunks.
+5. Hold is repaired on what the change touched, in every mode, on that extraction and with 0.10 ns of margin. The
+   ECO stage of release 1.1 pads to only 0.05 ns, which is below the hold targets. The nets of the repair are
+   rerouted incrementally.
+6. Antennas are repaired and the nets routed again until none is left. The three nets from BANKS to its copy run
+   an estimated 1.3 to 1.9 mm from the register file to the capture stack, so violations are most likely there.
+7. The design is filled and written to GDS.
+
+Sign-off targets
+----------------
+
+Sign-off of the ECO has its own configuration with the same locked limits. Its frozen table starts from release
+1.1's final layout and keeps the ports, pins, pin order, outline, placement and clock tree. The only exceptions
+are the new clock sinks and any new clock cells. The check does not count fill, and the ECO script itself fails if
+a cell of release 1.1 other than a filler under a new cell is gone or has moved. The ECO has its own targets:
+
+* No cell of release 1.1 is moved.
+* At most 78 cells are added and 180 nets rerouted, twice the ECO's own estimate of 39 cells (6 flops, 24 gates, up
+  to 6 hold pads and up to 3 antenna diodes) and about 90 nets (33 new ones, about 45 of release 1.1 that the new
+  cells read or that are connected again, and 2 for each pad). Antenna diodes count as added cells.
+* In every mode, the worst setup slack at the slow corner and the worst hold slack at the fast corner are no more
+  than 0.02 ns below release 1.1's (run 14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Release 1.1 setup, slow
+     - Release 1.1 hold, fast
+     - Target setup
+     - Target hold
+   * - func
+     - +0.542 ns
+     - +0.087 ns
+     - +0.522 ns
+     - +0.067 ns
+   * - shift
+     - +5.456 ns
+     - +0.103 ns
+     - +5.436 ns
+     - +0.083 ns
+   * - capture
+     - +1.266 ns
+     - +0.103 ns
+     - +1.246 ns
+     - +0.083 ns
+
+Budgets
+-------
+
+The six new flops bring the block to 4,464 scan flops. G2 rises from 1,434 to 1,437 (32.2%) and G0 from 1,520 to
+1,523 (34.1%, under the 35% limit), while G1 keeps 1,504 (33.7%). The chains are 371 and 372 flops long. Even a
+chain of 372 that took all six new flops would be 378, 1.9% longer than one of 371 and within the 5% limit. In the
+layout the three G2 flops and the three G0 flops go into different chains.
+
+The new clock sinks join clusters near their flops, and the tree must stay within 3.0 ns of insertion delay and
+0.6 ns of skew. Power and static drop are budgeted as unchanged, within 0.1% of release 1.1's.
