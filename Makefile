@@ -396,8 +396,14 @@ ECO_FINAL = FINAL_NETLIST=$(ECO_LAYOUT)/$(TOP).v FINAL_DEF=$(ECO_LAYOUT)/$(TOP).
 eco-checks:
 	$(MAKE) --no-print-directory -k final-checks $(ECO_FINAL) FINAL_CHECKS_XCHECK=eco-xcheck
 
-# The ECO's final netlist against the patched RTL
-eco-equiv: $(ECO_DESIGN)
+# The ECO's reference netlist, then its final netlist, against the patched RTL. The second ends without
+# an answer on the layout's cloned clock gates, as it does on release 1.1's final netlist, and stands in
+# signoff/pending; the first runs on its own with make eco-equiv-synth.
+.PHONY: eco-equiv-synth
+eco-equiv-synth: $(ECO_DESIGN)
+	$(ECO_MAKE) equiv-synth
+
+eco-equiv: eco-equiv-synth
 	$(ECO_MAKE) $(ECO_DIR)/equiv-final/proved EQUIV_FINAL_NETLIST=$(ECO_LAYOUT)/$(TOP).v
 
 eco-handoff:
