@@ -229,7 +229,7 @@ ECO run (run 16) is the layout ECO on release 1.1's final design with its own si
      - high
      - ``pair_index`` restarts at 0 after the last pair. The estimate rises to about 50 cells.
      - ``capture_length`` (two short captures back to back, continuous short captures, a short capture followed by
-       a full one and the reverse). The short-capture vector case, which the reference model generates with
+       a full one and the reverse). The vector case ``short_captures``, which the reference model generates with
        continuous short captures.
    * - 15
      - The plan first said that a write while a capture is armed applies to the next capture. The copy loads at
@@ -268,5 +268,9 @@ ECO run (run 16) is the layout ECO on release 1.1's final design with its own si
      - Sign-off's slack check on the ECO layout, and the before-and-after table in the record of the ECO run
        (run 16).
 
-Rows 14 to 18 are checked by the bench runs, the vector case and the ECO run (run 16) named above. None of them is
-closed yet.
+Rows 14 to 18 are closed on release 1.2 (run 16). The ECO's bench passes every run, ``capture_length`` and the
+vector case ``short_captures`` included, and the mutants check catches 30 of 30 and 20 of 20 drawn mutants on the
+patched copy. On the ECO layout the clocks, electrical, frozen, antenna, DRC, routing and slack checks pass: the six
+new flops joined clusters of their own gates at 5 flops and 25.8 fF at most, no antenna violation was left after
+the incremental route, so no diode was added, and the scan hops into two new flops got a hold pad each. Every mode's
+hold at the fast corner is within 1 ps of release 1.1's (+0.087 ns functional, +0.103 ns shift and capture).

@@ -102,8 +102,9 @@ BIST inputs are tied off inside the block, so the chip has no memory test access
 
 The tester must follow the protocol of the specification (Modes and scan test protocol). ``test_mode`` changes only
 while ``clk`` and ``s_axil_aclk`` are low, and ``clk`` is held low for one full period (20 ns) before and after
-every change of ``scan_en``. Shift runs at up to 50 MHz. The 12 chains hold 371 or 372 flops (run 02), and each
-chain has its own ``scan_in`` and ``scan_out`` port. Every chain ends on a flop of the shift group G0, whose clock
+every change of ``scan_en``. Shift runs at up to 50 MHz. The 12 chains hold 371 to 375 flops in release 1.2 (run 16), where the
+ECO put its three new G2 flops into chain 10 and its three new G0 flops into chain 3, and 371 or 372 in release 1.1
+(run 02). Each chain has its own ``scan_in`` and ``scan_out`` port. Every chain ends on a flop of the shift group G0, whose clock
 has no stagger step, so ``scan_out`` follows the tester's edge at ``clk`` by the insertion delay and a clock to
 output. ``scan_out`` is low outside test mode.
 
@@ -141,7 +142,7 @@ after *k* + 1 rising edges of ``clk``. The flop at the last position drives ``sc
 with ``test_mode``, so its bit is at ``scan_out`` without a further edge. Every scan flop of the netlist is on
 one chain, and no chain runs from an earlier group into a later one. The scan shift simulation of the final
 netlist loads and unloads every chain, and the shares of flops that switch on each shift edge are 34.1%, 33.7%
-and 32.2% (run 14).
+and 32.2%, of 4,458 flops in release 1.1 (run 14) and of 4,464 in release 1.2 (run 16).
 
 
 Port budgets
@@ -239,8 +240,14 @@ At 1.25 times the functional power the block uses 0.83% of the 2% limit, which l
 Hand-off
 ========
 
-``make handoff``, which ``make signoff`` runs last, writes every view into ``build/handoff`` from the final
-layout and the final sign-off run. ``MANIFEST.txt`` in that folder lists each file with its size.
+``make handoff``, which ``make signoff`` runs last, writes every view of release 1.2 into ``build/handoff`` from
+the ECO's final layout and its sign-off run. ``make handoff-1.1`` writes release 1.1's views into
+``build/handoff-1.1`` from release 1.1's final layout, as ``make signoff`` does after release 1.1's sign-off.
+Release 1.2's views differ from release 1.1's where the ECO changed the layout: the GDS, the netlist and chain
+file, the SPEF and the models' arcs. Ports, pins and the SDC are the same. Every arc of every release 1.2 model is
+within the 0.021 ns tolerance, and the worst margin is -0.016 ns as in release 1.1 (run 16). The figures of these
+notes are release 1.1's (run 14) where no other run is named. Release 1.2's clock insertion and skew are within
+1 ps of them, and its worst register-to-register setup at the slow corner is +0.640 ns. ``MANIFEST.txt`` in that folder lists each file with its size.
 
 .. list-table::
    :header-rows: 1

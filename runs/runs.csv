@@ -14,3 +14,10 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 12b,fd6c05e (with a slew bound in the clock balance step),"flow through routing (scratch build), stopped before the ECO stage",,,,,,,,"a bound of 0.47 ns on the estimated slew at direct clock sinks left the SRAM leaf at sg13g2_buf_4: the estimate read 0.397 ns where the routed net had 0.623 ns, so the bound was dropped"
 13,0623cc7,"flow, ECO and whole sign-off with --record (scratch build)",+0.542,0,+0.087,0,0,736900,49612,SRAM clock leaves keep sg13g2_buf_8: SIGNOFF PASS (29 passed); record written; shift variant and own checks pass
 14,7e85e9d,release (make signoff --record from a fresh clone; signoff --release),+0.542,0,+0.087,0,0,736900,49612,release 1.1 on the kit's views: SIGNOFF PASS with the release bars (30 passed); make signoff 29 passed with a record equal to run 13; shift variant and own checks pass
+15a,bfdd5e5 (scripts before commit; scratch build with release 1.1's layout),"ECO first stage: change, placement, incremental route",,,,,128,,,"128 violations left by the router, shorts and spacing on TopMetal1 over the capture stack, some on clock trunks; touched nets then kept on Metal2 to Metal5"
+15b,bfdd5e5 (scripts before commit; scratch build),"ECO first stage, routed clean",-2.318,,+0.080,0,0,,,"router's extraction: the restart gates sat at the centre of the last-pair net, 270 um from the index flops (0.18 pF nets); 356 fillers renamed by a global refill"
+15c,bfdd5e5 (scripts before commit; scratch build),"ECO first stage, cells on filler runs",-1.794,,+0.082,0,0,,,"cells placed on free sites in filler runs (199 fillers taken out, none renamed) but still at the centre of their nets; new cells then placed next to their loads"
+15d,bfdd5e5 (scripts before commit; scratch build),"ECO first stage, cells next to their loads; partial sign-off",+0.578,,+0.083,0,0,,,"router's extraction; sign-off's structure, equiv, parasitics and frozen checks stopped on cells and nets of one name, so the cells were renamed"
+15e,bfdd5e5 (scripts before commit; scratch build),"ECO both stages, whole ECO sign-off (no record)",+0.542,0,+0.087,0,0,737626,49644,"FAIL frozen (an exception for fillers matched nothing, since the check does not count fill) and record (none yet); 29 passed; cells added 32, moved 0, nets rerouted 101; own scan checks failed on escaped names in the chain file"
+15f,bfdd5e5 (scratch build),"equivalence checker on the ECO's final netlist (nine job settings) and on release 1.1's final netlist",,,,,,,,"each INCONCLUSIVE (exit 2) within 900 s, or refused for its settings: 230 cloned clock gates without partner in the RTL; the ECO's reference netlist proved against the patched RTL in 29 s"
+16,ee35b19 (19e1a2f pulled before the ECO's equivalence step),"release 1.2 (make signoff --record from a fresh clone: release 1.1, then the ECO; signoff --release on both configurations)",+0.542,0,+0.087,0,0,737626,49644,"ECO: SIGNOFF PASS (30 passed; --release 31 passed), cells added 32, moved 0, nets rerouted 101, every mode within the targets; release 1.1 part equal to run 14 (29 passed; --release 30 passed); own checks pass on both layouts; the equivalence checker proves the ECO's reference netlist but gives no answer on its final netlist (listed miss)"

@@ -18,3 +18,22 @@ fbrx_align,setup_slack_ns,0.541898
 fbrx_align,synth_cells,38669
 fbrx_align,timed_endpoints,44961
 fbrx_align,wire_length_um,2.86141e+06
+fbrx_align_capture_length,bench_cycles,12293
+fbrx_align_capture_length,bench_samples_per_cycle,1
+fbrx_align_capture_length,bench_shift_end_ns,58740
+fbrx_align_capture_length,bench_shift_start_ns,50620
+fbrx_align_capture_length,bench_window_end_ns,105749
+fbrx_align_capture_length,bench_window_start_ns,4199.7
+fbrx_align_capture_length,cell_area_um2,737626
+fbrx_align_capture_length,core_area_um2,4.17125e+06
+fbrx_align_capture_length,die_area_um2,4.35538e+06
+fbrx_align_capture_length,excepted_endpoints,18892
+fbrx_align_capture_length,exceptions,18
+fbrx_align_capture_length,hold_slack_ns,0.08669
+fbrx_align_capture_length,max_delays_ns,28.695
+fbrx_align_capture_length,period_ns,8.695
+fbrx_align_capture_length,power_mw,56.4848
+fbrx_align_capture_length,setup_slack_ns,0.541898
+fbrx_align_capture_length,synth_cells,38489
+fbrx_align_capture_length,timed_endpoints,45015
+fbrx_align_capture_length,wire_length_um,2.86967e+06
