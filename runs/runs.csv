@@ -19,5 +19,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 15c,bfdd5e5 (scripts before commit; scratch build),"ECO first stage, cells on filler runs",-1.794,,+0.082,0,0,,,"cells placed on free sites in filler runs (199 fillers taken out, none renamed) but still at the centre of their nets; new cells then placed next to their loads"
 15d,bfdd5e5 (scripts before commit; scratch build),"ECO first stage, cells next to their loads; partial sign-off",+0.578,,+0.083,0,0,,,"router's extraction; sign-off's structure, equiv, parasitics and frozen checks stopped on cells and nets of one name, so the cells were renamed"
 15e,bfdd5e5 (scripts before commit; scratch build),"ECO both stages, whole ECO sign-off (no record)",+0.542,0,+0.087,0,0,737626,49644,"FAIL frozen (an exception for fillers matched nothing, since the check does not count fill) and record (none yet); 29 passed; cells added 32, moved 0, nets rerouted 101; own scan checks failed on escaped names in the chain file"
-15f,bfdd5e5 (scratch build),"equivalence checker on the ECO's final netlist (nine job settings) and on release 1.1's final netlist",,,,,,,,"each INCONCLUSIVE (exit 2) within 900 s, or refused for its settings: 230 cloned clock gates without partner in the RTL; the ECO's reference netlist proved against the patched RTL in 29 s"
+15f,bfdd5e5 (scratch build),"equivalence checker on the ECO's final netlist (eleven job settings, a 3000 s budget and named resets among them) and on release 1.1's final netlist",,,,,,,,"each INCONCLUSIVE (exit 2) within 900 s, or refused for its settings: 230 cloned clock gates without partner in the RTL; the ECO's reference netlist proved against the patched RTL in 29 s"
 16,ee35b19 (19e1a2f pulled before the ECO's equivalence step),"release 1.2 (make signoff --record from a fresh clone: release 1.1, then the ECO; signoff --release on both configurations)",+0.542,0,+0.087,0,0,737626,49644,"ECO: SIGNOFF PASS (30 passed; --release 31 passed), cells added 32, moved 0, nets rerouted 101, every mode within the targets; release 1.1 part equal to run 14 (29 passed; --release 30 passed); own checks pass on both layouts; the equivalence checker proves the ECO's reference netlist but gives no answer on its final netlist (listed miss)"
