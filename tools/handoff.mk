@@ -73,7 +73,7 @@ HANDOFF_VIEWS = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_scan_chains.txt \
 	$(foreach model,$(HANDOFF_MODELS),$(TOP)_$(call handoff_model,$(model)).lib) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) \
-	clock_tree.txt timing.txt ir_drop.txt scan_shift.txt arcs.txt
+	clock_tree.txt timing.txt ir_drop.txt scan_shift.txt arcs.txt $(HANDOFF_EXTRA_VIEWS)
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
@@ -107,6 +107,15 @@ $(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(HANDOFF_CHAINS) $(HANDOFF_NETLIST) scri
 
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef scripts/handoff_views.py | $(HANDOFF_DIR)
 	python3 scripts/handoff_views.py stamp $< $@
+
+# The spares of a release that has them, each with its place, and each flop with its clock gate and
+# chain, checked first as the chains are
+$(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_DEF) $(HANDOFF_CHAINS) scripts/spare_list.py scripts/check_spares.py \
+		scripts/check_scan.py | $(HANDOFF_DIR) $(HANDOFF_WORK)
+	python3 scripts/check_spares.py --def $(HANDOFF_DEF) > $(HANDOFF_WORK)/spare_check.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/spare_check.log; exit 1; }
+	python3 scripts/spare_list.py --def $(HANDOFF_DEF) --chains $(HANDOFF_CHAINS) > $@.tmp
+	mv $@.tmp $@
 
 #
 # Abstract

@@ -182,14 +182,15 @@ pnr-clock-checks:
 	grep -m1 "faults in the clock tree" $(PNR_LOGS)/4_clock_checks_fault.log
 	grep "Clock tree checks:" $(PNR_LOGS)/4_clock_checks.log
 
-# Picture of a final design, by default release 1.2's after its ECO
-PNR_IMAGE_DEF ?= $(PNR_DIR)/capture_length/fbrx_align.def
+# Picture of a final design, by default release 1.3's with its spare cells shown
+PNR_IMAGE_DEF       ?= $(PNR_DIR)/spare_cells/fbrx_align.def
+PNR_IMAGE_HIGHLIGHT ?= spare_x*
 pnr-layout-image:
 	@test -n "$(PNR_VIEWER)" || { echo "openroad is not installed"; exit 1; }
 	@test -f $(PNR_IMAGE_DEF) || { echo "no final design: run make signoff first"; exit 1; }
 	mkdir -p $(PNR_FIGURES)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_IMAGE_DEF) LAYOUT_LEFS="$(PNR_LEFS)" \
-	  FIGURE_DIR=$(PNR_FIGURES) $(PNR_VIEWER) -no_init -threads $(PNR_THREADS) -exit \
+	  LAYOUT_HIGHLIGHT="$(PNR_IMAGE_HIGHLIGHT)" FIGURE_DIR=$(PNR_FIGURES) $(PNR_VIEWER) -no_init -threads $(PNR_THREADS) -exit \
 	  $(abspath flow/layout_image.tcl) > $(PNR_LOGS)/6_layout_image.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/6_layout_image.log; exit 1; }
 
@@ -227,3 +228,52 @@ pnr-eco-capture-length-repair:
 	cp $(PNR_CL_RESULTS)/6_final.gds $(PNR_CL)/fbrx_align.gds
 	cp $(PNR_CL_RESULTS)/6_final.v $(PNR_CL)/fbrx_align.v
 	cp $(PNR_CL_RESULTS)/scan_chains.txt $(PNR_CL)/scan_chains.txt
+
+# Release 1.3 spare cells, on the final design of release 1.2 as a variant of
+# its own. The survey times release 1.2's clock leaves on sign-off's extraction
+# of it (PNR_SC_START_SPEF); the plan made from it and the DEF is applied and
+# routed by the first stage; the second repairs hold on sign-off's extraction
+# of the first (PNR_SC_SPEF) and writes the final design.
+PNR_SC_RESULTS    := $(PNR_DIR)/results/ihp-sg13g2/fbrx_align/spare_cells
+PNR_SC_ROUTED     := $(PNR_DIR)/spare_cells_routed
+PNR_SC            := $(PNR_DIR)/spare_cells
+PNR_SC_LEAVES     := $(PNR_DIR)/spare_plan/leaves.txt
+PNR_SC_PLAN       := $(PNR_DIR)/spare_plan/plan.txt
+PNR_SC_START_SPEF ?=
+PNR_SC_SPEF       ?=
+
+.PHONY: pnr-spare-leaves pnr-spare-cells pnr-spare-cells-repair
+pnr-spare-leaves:
+	@test -f $(PNR_CL_RESULTS)/6_final.odb || { echo "no final design of release 1.2: run make eco-layout first"; exit 1; }
+	@test -n "$(PNR_SC_START_SPEF)" || { echo "set PNR_SC_START_SPEF to sign-off's parasitics of release 1.2"; exit 1; }
+	rm -rf $(PNR_SC_RESULTS) $(PNR_SC_ROUTED) $(PNR_SC) $(PNR_SC_LEAVES)
+	mkdir -p $(dir $(PNR_SC_LEAVES))
+	$(call pnr_flow,spare_cells) run RUN_SCRIPT=$(abspath flow/spare_leaves.tcl) \
+	  RUN_LOG_NAME_STEM=6_spare_leaves SPARE_DB=$(PNR_CL_RESULTS)/6_final.odb \
+	  SPARE_SPEF_DIR=$(PNR_SC_START_SPEF) SPARE_LEAVES=$(PNR_SC_LEAVES)
+	test -s $(PNR_SC_LEAVES)
+
+pnr-spare-cells:
+	@test -s $(PNR_SC_PLAN) || { echo "no spare plan: run make spare-plan first"; exit 1; }
+	rm -rf $(PNR_SC_RESULTS) $(PNR_SC_ROUTED) $(PNR_SC)
+	$(call pnr_flow,spare_cells) run RUN_SCRIPT=$(abspath flow/spare_cells.tcl) \
+	  RUN_LOG_NAME_STEM=6_spare_cells SPARE_DB=$(PNR_CL_RESULTS)/6_final.odb \
+	  SPARE_PLAN=$(PNR_SC_PLAN) SPARE_CHAINS_IN=$(PNR_CL)/scan_chains.txt
+	mkdir -p $(PNR_SC_ROUTED)
+	cp $(PNR_SC_RESULTS)/6_1_spare_route.def $(PNR_SC_ROUTED)/fbrx_align.def
+	cp $(PNR_SC_RESULTS)/6_1_spare_route.v $(PNR_SC_ROUTED)/fbrx_align.v
+	cp $(PNR_SC_RESULTS)/scan_chains.txt $(PNR_SC_ROUTED)/scan_chains.txt
+
+pnr-spare-cells-repair:
+	@test -f $(PNR_SC_RESULTS)/6_1_spare_route.odb || { echo "no routed spare cells: run make pnr-spare-cells first"; exit 1; }
+	@test -n "$(PNR_SC_SPEF)" || { echo "set PNR_SC_SPEF to sign-off's parasitics of the routed spare cells"; exit 1; }
+	rm -rf $(PNR_SC)
+	$(call pnr_flow,spare_cells) run RUN_SCRIPT=$(abspath flow/spare_cells_repair.tcl) \
+	  RUN_LOG_NAME_STEM=6_spare_cells_repair SPARE_DB=$(PNR_SC_RESULTS)/6_1_spare_route.odb \
+	  SPARE_SPEF_DIR=$(PNR_SC_SPEF) SPARE_CHAINS_IN=$(PNR_SC_RESULTS)/scan_chains.txt
+	$(call pnr_flow,spare_cells) do-gds
+	mkdir -p $(PNR_SC)
+	cp $(PNR_SC_RESULTS)/6_final.def $(PNR_SC)/fbrx_align.def
+	cp $(PNR_SC_RESULTS)/6_final.gds $(PNR_SC)/fbrx_align.gds
+	cp $(PNR_SC_RESULTS)/6_final.v $(PNR_SC)/fbrx_align.v
+	cp $(PNR_SC_RESULTS)/scan_chains.txt $(PNR_SC)/scan_chains.txt

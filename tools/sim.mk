@@ -7,6 +7,9 @@ PDK_ROOT    ?= /opt/pdk
 SIM_TESTS     ?= workload gaps delay_ramp delay_min delay_max core_reset bus_reset readback busy_bank registers shift
 SIM_PERIOD_NS := 8.695
 
+# Further plusargs of every run, such as the test case folder of a patched copy
+SIM_PLUSARGS ?=
+
 # SRAM models: the kit's behavioral cores behind the project's wrappers with access checks
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -51,7 +54,7 @@ sim-verilator: $(SIM_VERILATOR_BIN)
 	for test in $(SIM_TESTS); do \
 		log=$(SIM_VERILATOR_DIR)/logs/$$test.log; \
 		start=$$(date +%s.%N); \
-		timeout 120 $(SIM_VERILATOR_BIN) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || true; \
+		timeout 120 $(SIM_VERILATOR_BIN) +test=$$test +period_ns=$(SIM_PERIOD_NS) $(SIM_PLUSARGS) > $$log 2>&1 || true; \
 		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
 		if $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; failed=1; fi; \
 		printf '%-12s %-5s %6.2f s\n' $$test $$verdict $$seconds; \
@@ -75,7 +78,7 @@ sim: $(SIM_POPPY_DIR)/bench.f
 		start=$$(date +%s.%N); \
 		status=0; \
 		timeout 900 poppy sim -f $(SIM_POPPY_DIR)/bench.f --top fbrx_align_tb --threads $(SIM_THREADS) \
-			--cache $(SIM_POPPY_DIR)/cache +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+			--cache $(SIM_POPPY_DIR)/cache +test=$$test +period_ns=$(SIM_PERIOD_NS) $(SIM_PLUSARGS) > $$log 2>&1 || status=$$?; \
 		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
 		if [ $$status -eq 0 ] && $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; failed=1; fi; \
 		printf '%-12s %-5s %6.2f s\n' $$test $$verdict $$seconds; \

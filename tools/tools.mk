@@ -94,6 +94,59 @@ $(eval $(call equiv_job,$(EQUIV_DIR),$(PLACED_NETLIST)))
 EQUIV_FINAL_NETLIST ?= $(PNR_ECO)/$(TOP).v
 $(eval $(call equiv_job,$(BUILD)/equiv-final,$(EQUIV_FINAL_NETLIST)))
 
+#
+# Equivalence of a final netlist with the synthesized netlist of its own RTL
+#
+
+# The layout's leaf copies of the clock gates pair with nothing in the RTL, so a final netlist is
+# compared with the synthesized netlist, register by register, and that netlist with the RTL.
+EQUIV_PAIRED_ARGS = --template tools/equiv/paired.yaml.in --top $(TOP) \
+	$(addprefix --liberty ,$(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) \
+	$(addprefix --clock ,$(CLOCK_PORTS)) $(addprefix --constant ,$(EQUIV_CONSTANTS)) \
+	$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	--budget $(EQUIV_BUDGET_S) --threads $(TOOL_THREADS)
+
+EQUIV_PAIRED_SCRIPTS := tools/equiv/paired.yaml.in tools/equiv/make_paired_job.py tools/equiv/make_job.py
+
+# equiv_paired_job(folder, final netlist, synthesized netlist, proof of the synthesized netlist)
+define equiv_paired_job
+$(1)/inputs.sha256: $(2) $(3) FORCE
+	@scripts/content_stamp $$@ $(2) $(3) $(EQUIV_PAIRED_SCRIPTS) \
+		-- "$$$$($(EQUIV_TOOL) --version)" '$(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' '$(CLOCK_PORTS)' \
+		'$(EQUIV_CONSTANTS)' '$(EQUIV_REMOVED_PORTS)' 'budget $(EQUIV_BUDGET_S)'
+
+$(1)/proved: $(1)/inputs.sha256 $(4)
+	rm -f $$@ $(1)/equiv.log $(1)/eqcheck.log $(1)/report.json
+	tools/equiv/make_paired_job.py $(EQUIV_PAIRED_ARGS) --out $(1) --golden $(3) --netlist $(2)
+	start=$$$$(date +%s); \
+	cd $$$$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
+		|| { status=$$$$?; tail -n 20 equiv.log; echo "equivalence: exit $$$$status, not proved"; exit 1; }; \
+	grep -h 'Verdict' equiv.log | tail -n 1; \
+	grep -q 'Verdict: EQUIVALENT (exit 0)' equiv.log; \
+	echo "equivalence: proved in $$$$(( $$$$(date +%s) - start )) s against $(3)" | tee proved
+endef
+
+# One NAND2 of a copy of the final netlist becomes an AND2, and the job must find it (exit 1). No
+# answer (exit 2) fails too, since the job has to tell a wrong gate from a layout change.
+# equiv_paired_fault(folder, final netlist, synthesized netlist)
+define equiv_paired_fault
+$(1)/inputs.sha256: $(2) $(3) FORCE
+	@scripts/content_stamp $$@ $(2) $(3) $(EQUIV_PAIRED_SCRIPTS) tools/equiv/plant_fault.py \
+		-- "$$$$($(EQUIV_TOOL) --version)" '$(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' '$(CLOCK_PORTS)' \
+		'$(EQUIV_CONSTANTS)' '$(EQUIV_REMOVED_PORTS)' 'budget $(EQUIV_BUDGET_S)'
+
+$(1)/refuted: $(1)/inputs.sha256
+	rm -f $$@ $(1)/planted.v $(1)/equiv.log $(1)/eqcheck.log $(1)/report.json
+	tools/equiv/plant_fault.py $(2) --out $(1)/planted.v
+	tools/equiv/make_paired_job.py $(EQUIV_PAIRED_ARGS) --out $(1) --golden $(3) --netlist $(1)/planted.v
+	cd $$$$(realpath $(1)) && status=0 && { $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || status=$$$$?; }; \
+	grep -h 'Verdict' equiv.log | tail -n 1 || true; \
+	if [ $$$$status -eq 0 ]; then echo "equivalence: the planted fault passed"; exit 1; fi; \
+	if [ $$$$status -ne 1 ]; then echo "equivalence: exit $$$$status on the planted fault, not found"; exit 1; fi; \
+	grep -m 1 -h 'diagnosis: suspect' equiv.log || true; \
+	grep -h 'Verdict' equiv.log | tail -n 1 > refuted
+endef
+
 # The placed database as a netlist, for the equivalence check
 $(PLACED_NETLIST): $(PLACED_DB)
 	rm -f $@
