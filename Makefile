@@ -82,23 +82,36 @@ PLACED_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
 SCAN_SIM_DIR := $(BUILD)/scan-shift
 include tools/scan_sim.mk
 
-# Hand-off views of release 1.2, from the ECO's final layout, its sign-off and its scan shift
-# simulation. make handoff-1.1 builds release 1.1's views from its own layout into handoff-1.1.
-HANDOFF_DEF           ?= $(PNR_DIR)/capture_length/$(TOP).def
-HANDOFF_GDS           ?= $(PNR_DIR)/capture_length/$(TOP).gds
-HANDOFF_NETLIST       ?= $(PNR_DIR)/capture_length/$(TOP).v
-HANDOFF_DB            ?= $(PNR_CL_RESULTS)/6_final.odb
-HANDOFF_CHAINS        ?= $(PNR_DIR)/capture_length/scan_chains.txt
-HANDOFF_SIGNOFF       ?= $(SIGNOFF_DIR)/$(TOP)_capture_length
-HANDOFF_SIGNOFF_SHIFT ?= $(SIGNOFF_DIR)/$(TOP)_capture_length-shift
-HANDOFF_SCAN_SIM      ?= $(BUILD)/capture_length/scan-shift
+# Hand-off views of release 1.3, from the spare stage's final layout, its sign-off and its scan shift
+# simulation, with the spare list. make handoff-1.2 and make handoff-1.1 build the earlier releases' views
+# from their own layouts into handoff-1.2 and handoff-1.1.
+HANDOFF_DEF           ?= $(PNR_DIR)/spare_cells/$(TOP).def
+HANDOFF_GDS           ?= $(PNR_DIR)/spare_cells/$(TOP).gds
+HANDOFF_NETLIST       ?= $(PNR_DIR)/spare_cells/$(TOP).v
+HANDOFF_DB            ?= $(PNR_SC_RESULTS)/6_final.odb
+HANDOFF_CHAINS        ?= $(PNR_DIR)/spare_cells/scan_chains.txt
+HANDOFF_SIGNOFF       ?= $(SIGNOFF_DIR)/$(TOP)_spare_cells
+HANDOFF_SIGNOFF_SHIFT ?= $(SIGNOFF_DIR)/$(TOP)_spare_cells-shift
+HANDOFF_SCAN_SIM      ?= $(BUILD)/spare_cells/scan-shift
+HANDOFF_EXTRA_VIEWS   ?= spare_cells.txt
 include tools/handoff.mk
 
 RELEASE_1_1_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff-1.1 HANDOFF_WORK=$(BUILD)/handoff-1.1-work \
 	HANDOFF_DEF=$(PNR_ECO)/$(TOP).def HANDOFF_GDS=$(PNR_ECO)/$(TOP).gds HANDOFF_NETLIST=$(PNR_ECO)/$(TOP).v \
 	HANDOFF_DB=$(PNR_ECO_RESULTS)/6_final.odb HANDOFF_CHAINS=$(PNR_RESULTS)/scan_chains.txt \
 	HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/$(TOP) HANDOFF_SIGNOFF_SHIFT=$(SIGNOFF_DIR)/$(TOP)-shift \
-	HANDOFF_SCAN_SIM=$(SCAN_SIM_DIR)
+	HANDOFF_SCAN_SIM=$(SCAN_SIM_DIR) HANDOFF_EXTRA_VIEWS=
+
+RELEASE_1_2_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff-1.2 HANDOFF_WORK=$(BUILD)/handoff-1.2-work \
+	HANDOFF_DEF=$(PNR_CL)/$(TOP).def HANDOFF_GDS=$(PNR_CL)/$(TOP).gds HANDOFF_NETLIST=$(PNR_CL)/$(TOP).v \
+	HANDOFF_DB=$(PNR_CL_RESULTS)/6_final.odb HANDOFF_CHAINS=$(PNR_CL)/scan_chains.txt \
+	HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_capture_length HANDOFF_SIGNOFF_SHIFT=$(SIGNOFF_DIR)/$(TOP)_capture_length-shift \
+	HANDOFF_SCAN_SIM=$(BUILD)/capture_length/scan-shift HANDOFF_EXTRA_VIEWS=
+
+.PHONY: handoff-1.2
+handoff-1.2:
+	$(MAKE) --no-print-directory handoff $(RELEASE_1_2_HANDOFF)
+	$(MAKE) --no-print-directory handoff-faults $(RELEASE_1_2_HANDOFF)
 
 .PHONY: handoff-1.1
 handoff-1.1:
@@ -194,10 +207,11 @@ eco: routed-parasitics
 # Flags of the whole sign-off run, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Release 1.1, then its ECO. The ECO's layout is made while release 1.1's whole sign-off runs, and
-# release 1.1's shift variant, own checks and hand-off run beside the ECO's whole sign-off, so that
-# one whole sign-off runs at a time. Every part runs even when an earlier one fails, and the target
-# fails if any did. A part that ran beside another leaves its log in SIGNOFF_LOGS.
+# Release 1.1, then its ECO (release 1.2), then the spare stage (release 1.3). The ECO's layout is made
+# while release 1.1's whole sign-off runs, release 1.1's shift variant, own checks and hand-off run
+# beside the ECO's whole sign-off, and release 1.2's beside the spare stage and its whole sign-off, so
+# that one whole sign-off runs at a time. Every part runs even when an earlier one fails, and the
+# target fails if any did. A part that ran beside another leaves its log in SIGNOFF_LOGS.
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 
 signoff: synth place
@@ -213,8 +227,15 @@ signoff: synth place
 	$(MAKE) --no-print-directory release-1.1-checks > $(SIGNOFF_LOGS)/release-1.1-checks.log 2>&1 & checks=$$!; \
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	wait $$checks || { status=1; echo "signoff: release 1.1's checks failed"; }; \
-	grep -e '^SIGNOFF' -e '^PASS' -e '^FAIL' -e 'handoff:' $(SIGNOFF_LOGS)/release-1.1-checks.log || true; \
-	$(MAKE) --no-print-directory eco-finish || status=1; \
+	grep -e '^SIGNOFF' -e '^PASS' -e '^FAIL' -e 'handoff:' -e 'equivalence:' $(SIGNOFF_LOGS)/release-1.1-checks.log || true; \
+	$(MAKE) --no-print-directory eco-finish > $(SIGNOFF_LOGS)/release-1.2-checks.log 2>&1 & finish=$$!; \
+	$(MAKE) --no-print-directory spare-layout > $(SIGNOFF_LOGS)/spare-layout.log 2>&1 \
+		|| { status=1; echo "signoff: the spare stage's layout failed"; }; \
+	tail -n 5 $(SIGNOFF_LOGS)/spare-layout.log; \
+	$(SPARE_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SPARE_SIGNOFF_OUT) || status=1; \
+	wait $$finish || { status=1; echo "signoff: release 1.2's checks failed"; }; \
+	grep -e '^SIGNOFF' -e '^PASS' -e '^FAIL' -e 'handoff:' -e 'equivalence:' $(SIGNOFF_LOGS)/release-1.2-checks.log || true; \
+	$(MAKE) --no-print-directory spare-finish || status=1; \
 	exit $$status
 
 # Release 1.1's shift variant, own checks and hand-off
@@ -223,6 +244,7 @@ release-1.1-checks:
 	status=0; \
 	$(SIGNOFF_RUN) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(SIGNOFF_DIR)/$(TOP)-shift || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	$(MAKE) --no-print-directory equiv-layout || status=1; \
 	$(MAKE) --no-print-directory handoff-1.1 || status=1; \
 	exit $$status
 
@@ -320,7 +342,9 @@ ci:
 	$(MAKE) checks
 	$(MAKE) xcheck
 	$(MAKE) eco-bench BENCH_CHECKS=lock,design,bench,mutants
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) eco-sim
+	$(MAKE) spare-bench
+	@echo "ci: 10 passed, 0 failed"
 
 FORCE:
 
@@ -372,6 +396,14 @@ eco-xcheck: $(ECO_DESIGN)
 	$(ECO_MAKE) xcheck SIM_BUILD=$(ECO_DIR)/tb \
 		XCHECK_FILES="$(ECO_TREE)/tb/fbrx_tb_pkg.sv $(ECO_TREE)/tb/reset_xcheck_tb.sv"
 
+# The patched bench in the four-state simulator, every run of it
+ECO_SIM_TESTS := $(SIM_TESTS) capture_length
+
+.PHONY: eco-sim
+eco-sim: $(ECO_DESIGN)
+	$(ECO_MAKE) sim SIM_BUILD=$(ECO_DIR)/tb BENCH_FILES="$(addprefix $(ECO_TREE)/,$(BENCH_FILES))" \
+		SIM_TESTS="$(ECO_SIM_TESTS)" SIM_PLUSARGS=+cases=$(ECO_TREE)/tests/cases/
+
 # The layout of the ECO: the change routed on release 1.1's final design, sign-off's extraction of
 # it, and the repair on that extraction that gives the final design
 ECO_ROUTED_SIGNOFF_DIR := $(SIGNOFF_DIR)/$(ECO_NAME)-routed
@@ -396,19 +428,14 @@ ECO_FINAL = FINAL_NETLIST=$(ECO_LAYOUT)/$(TOP).v FINAL_DEF=$(ECO_LAYOUT)/$(TOP).
 eco-checks:
 	$(MAKE) --no-print-directory -k final-checks $(ECO_FINAL) FINAL_CHECKS_XCHECK=eco-xcheck
 
-# The ECO's reference netlist, then its final netlist, against the patched RTL. The second ends without
-# an answer on the layout's cloned clock gates, as it does on release 1.1's final netlist, and stands in
-# signoff/pending; the first runs on its own with make eco-equiv-synth.
+# The ECO's reference netlist against the patched RTL, then its final netlist against that reference
 .PHONY: eco-equiv-synth
 eco-equiv-synth: $(ECO_DESIGN)
 	$(ECO_MAKE) equiv-synth
 
-eco-equiv: eco-equiv-synth
-	$(ECO_MAKE) $(ECO_DIR)/equiv-final/proved EQUIV_FINAL_NETLIST=$(ECO_LAYOUT)/$(TOP).v
+eco-equiv: eco-equiv-layout
 
-eco-handoff:
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-faults
+eco-handoff: handoff-1.2
 
 # The ECO from release 1.1's final design: its reference netlist, its layout, the whole sign-off of
 # its configuration, then eco-finish: the shift variant, the own checks, equivalence and the hand-off
@@ -441,6 +468,119 @@ eco-finish:
 	$(ECO_SIGNOFF) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(ECO_SIGNOFF_OUT)-shift || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-xcheck-fault || status=1; \
+	$(MAKE) --no-print-directory eco-sim || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory equiv-layout-fault || status=1; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	exit $$status
+
+#
+# Release 1.3: spare cells on release 1.2's final layout
+#
+# The plan places one cluster in each square of 160 um that holds logic and more until every cell is
+# in reach, and gives each spare flop a clock leaf and a chain section. The stage applies it on release
+# 1.2's final database, routes it, and pads hold on sign-off's extraction of that.
+
+include flow/spare_cells.mk
+
+SPARE_NAME       := spare_cells
+SPARE_CONFIG     := signoff/$(TOP)_$(SPARE_NAME).toml
+SPARE_SIGNOFF     = signoff run $(SPARE_CONFIG) -D build=$(BUILD)
+SPARE_LAYOUT     := $(PNR_DIR)/$(SPARE_NAME)
+SPARE_SIGNOFF_OUT := $(SIGNOFF_DIR)/$(TOP)_$(SPARE_NAME)
+SPARE_ROUTED_SIGNOFF_DIR := $(SIGNOFF_DIR)/$(SPARE_NAME)-routed
+
+.PHONY: spare-plan spare-layout
+spare-plan:
+	@ls $(ECO_SIGNOFF_OUT)/parasitics/*.spef > /dev/null || { echo "no sign-off parasitics of release 1.2: run make signoff-eco first"; exit 1; }
+	$(MAKE) --no-print-directory pnr-spare-leaves PNR_SC_START_SPEF=$(abspath $(ECO_SIGNOFF_OUT)/parasitics)
+	python3 scripts/spare_plan.py --def $(ECO_LAYOUT)/$(TOP).def --leaves $(PNR_SC_LEAVES) \
+		--chains $(ECO_LAYOUT)/scan_chains.txt > $(PNR_SC_PLAN).tmp
+	mv $(PNR_SC_PLAN).tmp $(PNR_SC_PLAN)
+	grep '^# [a-z]' $(PNR_SC_PLAN)
+
+# Lock, design and bench of release 1.3's configuration, whose design is release 1.2's
+.PHONY: spare-bench
+spare-bench: $(ECO_DESIGN)
+	$(SPARE_SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/$(SPARE_NAME)-bench
+
+spare-layout: spare-plan
+	$(MAKE) --no-print-directory pnr-spare-cells
+	$(SPARE_SIGNOFF) -D spare_layout=spare_cells_routed -j $(SIGNOFF_CORES) --only parasitics \
+		--out $(SPARE_ROUTED_SIGNOFF_DIR)
+	@ls $(SPARE_ROUTED_SIGNOFF_DIR)/parasitics/*.spef > /dev/null || { echo "no parasitics in $(SPARE_ROUTED_SIGNOFF_DIR)"; exit 1; }
+	$(MAKE) --no-print-directory pnr-spare-cells-repair \
+		PNR_SC_SPEF=$(abspath $(SPARE_ROUTED_SIGNOFF_DIR)/parasitics)
+
+# The own checks, equivalence and views of release 1.3, with the release 1.1 rules pointed at the spare
+# stage's layout, its sign-off runs and folders of its own
+SPARE_DIR   := $(BUILD)/$(SPARE_NAME)
+SPARE_FINAL = FINAL_NETLIST=$(SPARE_LAYOUT)/$(TOP).v FINAL_DEF=$(SPARE_LAYOUT)/$(TOP).def \
+	FINAL_CHAINS=$(SPARE_LAYOUT)/scan_chains.txt SPEF_DIR=$(SPARE_SIGNOFF_OUT)/parasitics \
+	SCAN_SIM_DIR=$(SPARE_DIR)/scan-shift
+
+.PHONY: spare-checks final-spares final-spares-fault spare-handoff spare-finish signoff-spares
+spare-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k final-checks $(SPARE_FINAL) FINAL_CHECKS_XCHECK=eco-xcheck || status=1; \
+	$(MAKE) --no-print-directory -k final-spares final-spares-fault final-spare-splice final-spare-splice-fault \
+		$(SPARE_FINAL) || status=1; \
+	exit $$status
+
+# Every cell within reach of a spare gate and every spare flop next to its clock gate, and the check
+# must fail on copies of the layout with a cluster taken out and a flop moved away
+final-spares:
+	python3 scripts/check_spares.py --def $(FINAL_DEF)
+
+final-spares-fault:
+	tests/faults/spares/run.sh $(FINAL_DEF)
+
+# Every cell of release 1.2 keeps its cell and the drivers of its inputs, apart from the scan data of
+# the flop after each spare flop; this stands in for sign-off's frozen logic item (signoff/pending). It
+# must fail on a copy with one functional gate input moved.
+.PHONY: final-spare-splice final-spare-splice-fault
+final-spare-splice:
+	python3 scripts/check_spare_splice.py $(ECO_LAYOUT)/$(TOP).v $(FINAL_NETLIST)
+
+final-spare-splice-fault:
+	tests/faults/spare_splice/run.sh $(ECO_LAYOUT)/$(TOP).v $(FINAL_NETLIST)
+
+spare-handoff:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-faults
+
+# The spare stage from release 1.2's final design: its layout, the whole sign-off of its configuration,
+# then spare-finish: the shift variant, the own checks, equivalence and the hand-off
+signoff-spares:
+	$(MAKE) --no-print-directory spare-layout
+	status=0; \
+	$(SPARE_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SPARE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory spare-finish || status=1; \
+	exit $$status
+
+spare-finish:
+	status=0; \
+	$(SPARE_SIGNOFF) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(SPARE_SIGNOFF_OUT)-shift || status=1; \
+	$(MAKE) --no-print-directory -k spare-checks || status=1; \
+	$(MAKE) --no-print-directory spare-equiv || status=1; \
+	$(MAKE) --no-print-directory spare-handoff || status=1; \
+	exit $$status
+
+#
+# Equivalence of the final netlists, each against the synthesized netlist of its own RTL, which
+# equiv-synth and eco-equiv-synth prove against the RTL; and a planted wrong gate that the job must find
+#
+
+$(eval $(call equiv_paired_job,$(BUILD)/equiv-layout,$(PNR_ECO)/$(TOP).v,$(SYNTH_NETLIST),$(EQUIV_SYNTH_DIR)/proved))
+$(eval $(call equiv_paired_job,$(BUILD)/equiv-layout-$(ECO_NAME),$(ECO_LAYOUT)/$(TOP).v,$(ECO_NETLIST),$(ECO_DIR)/equiv-synth/proved))
+$(eval $(call equiv_paired_job,$(BUILD)/equiv-layout-$(SPARE_NAME),$(SPARE_LAYOUT)/$(TOP).v,$(ECO_NETLIST),$(ECO_DIR)/equiv-synth/proved))
+$(eval $(call equiv_paired_fault,$(BUILD)/equiv-layout-fault,$(ECO_LAYOUT)/$(TOP).v,$(ECO_NETLIST)))
+
+$(ECO_DIR)/equiv-synth/proved: $(ECO_DESIGN) FORCE
+	$(ECO_MAKE) equiv-synth
+
+.PHONY: equiv-layout eco-equiv-layout spare-equiv equiv-layout-fault
+equiv-layout: $(BUILD)/equiv-layout/proved
+eco-equiv-layout: $(BUILD)/equiv-layout-$(ECO_NAME)/proved
+spare-equiv: $(BUILD)/equiv-layout-$(SPARE_NAME)/proved
+equiv-layout-fault: $(BUILD)/equiv-layout-fault/refuted

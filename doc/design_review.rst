@@ -274,3 +274,71 @@ patched copy. On the ECO layout the clocks, electrical, frozen, antenna, DRC, ro
 new flops joined clusters of their own gates at 5 flops and 25.8 fF at most, no antenna violation was left after
 the incremental route, so no diode was added, and the scan hops into two new flops got a hold pad each. Every mode's
 hold at the fast corner is within 1 ps of release 1.1's (+0.087 ns functional, +0.103 ns shift and capture).
+
+
+Release 1.3 plan
+================
+
+The release 1.3 plan (*fbrx_align specification*, Release 1.3: spare cells) was read against the requirements,
+the final layout of release 1.2 and the project's own scan, clock and hand-off scripts. The review found five more
+faults, rows 19 to 23, and the specification contains their fixes. The spare run (run 17) is the spare stage on
+release 1.2's final design with its own sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A spare flop with CLK and RESET_B on the tie-low and on no chain is an unclocked register. About 100 of them
+       give about 100 unclocked clock pins and 300 unconstrained endpoints in every mode, so sign-off's
+       constrained check fails. ``scripts/check_scan.py`` stops at a clock that passes a tie cell,
+       ``scripts/scan_shift_sim.py`` at flops on no chain, and the hand-off's chain file at a count that differs
+       from the netlist's scan flops.
+     - high
+     - Each spare flop joins the nearest gated-clock leaf that stays within eight flops and 30 fF, with RESET_B on
+       the cluster's tie-high and D on its tie-low, and its SCD and SCE join a chain section of its leaf's group.
+       Hold is repaired on the new scan hops. The scan, clock and power budgets are restated with the spare flops.
+     - Sign-off's constrained, clocks and slack checks, the scan check, the shift simulation and the hand-off on
+       release 1.3's layout (run 17).
+   * - 20
+     - A leaf at 24.7 fF whose gate is 100 um from a spare flop reaches 24.7 + 14.5 + 2.75 = 41.9 fF with it,
+       above the 30 fF that keeps the clock slew within 150 ps. A flop left unclocked could therefore be clocked
+       later only within about 18 um of such a gate. The plan also gave 0.04 ns for a patch wire of 160 um, where
+       a ``nand2_1`` driving it takes about 0.16 ns.
+     - medium
+     - The flop is clocked now (row 19), within about 20 um of a leaf gate with a free slot, or the cluster has no
+       flop. The 160 um reach is stated for data pins, with about 0.12 ns of wire delay and the cluster's
+       ``buf_4`` for paths that need it.
+     - The spare check (``make final-spares``) and the clock gate of each flop in the spare list (run 17).
+   * - 21
+     - Of 187 squares of 160 um, the plan counted only the squares and left out the logic in the capture
+       channels, the ring channel and the strips west of and above the capture stack, which lies 175 um or more
+       from any square's cluster. Its estimate of clusters, cells and area was too low, and it gave no nets
+       figure for the goal.
+     - low
+     - The clusters are counted from the floorplan, with more for the cells out of reach, and the nets are
+       estimated (tie, scan hop and leaf nets, neighbours and pads) with the goal at twice that.
+     - The frozen check's figures and the estimate table of the run record (run 17).
+   * - 22
+     - The spare stage does not run unchanged in a base flow. Before stitching, ``flow/scan_stitch.tcl`` stops on
+       a flop whose clock comes from no group multiplexer, after it the placement checks' ``check_setup`` fails CI,
+       and the stage assumes a routed and filled database.
+     - medium
+     - The plan states that a base-layer revision places the clusters as fixed cells after detailed placement and
+       before the clock tree, routes their nets with the design and checks their spacing on the final layout. The
+       filler and incremental-route steps serve a final database only.
+     - No run in release 1.3, which takes the final-database path alone.
+   * - 23
+     - The equivalence job paired with the RTL cannot succeed, because synthesis restructures the equalizer's
+       ``sum_i`` and ``sum_q`` (the ``[[retimed]]`` entry), and with free registers the checker's setting for
+       cloned clock gates does not act.
+     - low
+     - The final netlist is paired with the synthesized netlist of the same RTL, which is itself proved against
+       the RTL, with cloned gates allowed and the clock gates read as enables.
+     - The equivalence record of the tools notes and the runs table (runs 17a to 17e). Releases 1.1 and 1.2 are
+       proved. Release 1.3 is not, because the checker refuses the spare flops (see below).

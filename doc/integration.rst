@@ -237,6 +237,40 @@ At 1.25 times the functional power the block uses 0.83% of the 2% limit, which l
 (1,312, 1,258) um.
 
 
+Spare cells
+===========
+
+Release 1.3 carries spare cells for a later metal-only fix. There are 108 clusters, one in every 160 um square
+that holds logic and more in the channels between the SRAMs, so that every functional cell lies within 160 um
+(Manhattan, cell centre) of a spare gate. A cluster holds one ``sg13g2_mux2_1``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one ``sg13g2_xor2_1``, two ``sg13g2_inv_2``,
+one ``sg13g2_buf_4``, one ``sg13g2_tielo`` and one ``sg13g2_tiehi``, and 83 clusters also hold one scan flop
+``sg13g2_sdfrbpq_1``. ``spare_cells.txt`` of the hand-off lists every spare with its place, and each flop with its
+clock gate, group, chain and position.
+
+Every gate input and each flop's D are on the cluster's tie-low, the outputs are open, and each flop's RESET_B is on
+the tie-high. The flops are working scan flops: each is clocked by a gated-clock leaf whose gate lies within 20 um,
+and sits in a chain between two flops of its leaf's group, so the chain file counts it. A fix that uses a spare
+flop moves its D, and its CLK if it needs another clock, and takes its Q to the logic; the chain stays as it is.
+
+The spares must stay in the chip's netlist. A chip flow that reads ``fbrx_align.v``, for flat timing, LVS or a
+netlist of its own, must keep every cell named ``spare_x*`` (set_dont_touch, and no removal of cells without loads
+or of constant logic). The block itself is placed as a hard macro, so the layout keeps them in any case.
+
+A metal-only fix on this database goes as release 1.2's ECO and release 1.3's spare stage went:
+
+1. Start from release 1.3's final database and lock every placed cell.
+2. Disconnect the pins that the fix changes and connect the spare pins, by odb, and list every touched net.
+3. Destroy the wires of the touched nets and route them incrementally, on Metal1 to Metal5 and their vias. A patch
+   wire of 160 um driven by a spare ``nand2_1`` adds about 0.12 ns at the slow corner, and the cluster's
+   ``buf_4`` buffers it where the path has less slack.
+4. Have sign-off extract the result, and repair hold on what the fix touched by rewiring spare ``buf_4`` and
+   ``inv_2`` pairs, since a new delay cell would be a base-layer change.
+5. Repair antennas by rerouting (a diode is a base-layer change), fill nothing anew, and write the GDS.
+6. Sign off with a frozen table that starts from release 1.3's final layout and keeps ``base_layers``, which
+   compares the same cells in the same places, fill included.
+
+
 Hand-off
 ========
 

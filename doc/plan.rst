@@ -1130,3 +1130,179 @@ layout the three G2 flops and the three G0 flops go into different chains.
 
 The new clock sinks join clusters near their flops, and the tree must stay within 3.0 ns of insertion delay and
 0.6 ns of skew. Power and static drop are budgeted as unchanged, within 0.1% of release 1.1's.
+
+
+Release 1.3: spare cells
+========================
+
+Release 1.3 adds spare cells to the final layout of release 1.2, so that a later logic fix can be made in Metal1
+and above and their vias alone. No functional cell or connection changes, so release 1.3's function and netlist
+logic are release 1.2's. The clock tree and the scan chains gain the spare flops and nothing else. Releases 1.1
+and 1.2 stay as they are, and make still rebuilds both.
+
+Clusters
+--------
+
+A cluster holds 14 cells of the library that the design already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Connection
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - D on the tie-low, RESET_B on the tie-high, CLK on a gated-clock leaf, SCD and SCE in a chain section
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+     - 1 each
+     - every input on the tie-low, output open
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+     - every input on the tie-low, output open
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the cluster's own tie nets
+
+That is 187 um2 and 49.4 um of row. Cells are named ``spare_xNN_yNN_<cell>_<n>`` after the 160 um square of the
+cluster's anchor, with ``<n>`` counting the cells of one kind in that square. The gates and ties are set
+dont_touch. The flop is not, because a dont_touch flop stops the tree builder of a later base-layer revision.
+
+The spare flop is a working scan flop. A flop with a tied clock would be an unclocked register for the timer and
+for every scan script (*Design review*, row 19). Its clock comes from the nearest gated-clock leaf whose gate lies
+within 18 um of it, that stays at eight flops and 30 fF with it, and whose flops have at least 0.65 ns of setup
+and 0.12 ns of hold slack on sign-off's extraction of release 1.2. A heavier leaf clocks its flops a few
+picoseconds later, so the slack floors keep the release's timing goals. Its SCD and SCE join the chain section of
+its leaf's group that gives the shortest detour, so a chain still runs only from a later group into an earlier
+one. Where no such leaf lies within 18 um of the anchor, the anchor moves towards the nearest one by up to 30 um,
+and where none lies within reach the cluster holds no flop.
+
+Placement
+---------
+
+The core is divided into squares of 160 um. A square whose functional standard cells (fill, decap, antenna cells
+and spares aside) cover at least 5% of its row area gets one cluster, anchored at the area-weighted centroid of
+those cells. Squares under the macros and their halos have no rows and get none. Every cell of a cluster then takes
+the free sites nearest the anchor, on runs of filler cells of release 1.2, so that nothing else moves.
+
+The capture channels, the ring channel and the strips at the capture stack's west mouth and above it hold logic
+that no square's cluster reaches. While any functional cell lies more than 148 um (Manhattan, cell centre) from
+every spare gate, another cluster is anchored at the centroid of the densest group of such cells, within 74 um of
+one of them. The 12 um kept in hand covers the spread of a cluster's gates around its anchor, and the spare check
+measures the real 160 um.
+
+A patch wire of 160 um on Metal2 to Metal4 driven by a spare ``nand2_1`` adds about 0.12 ns at the slow corner
+(*Design review*, row 20). A fix on a path with less slack buffers it with the cluster's ``buf_4``.
+
+Estimate
+--------
+
+Counted by ``scripts/spare_plan.py`` from release 1.2's final layout, before the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First plan
+     - Estimate
+   * - Clusters
+     - about 110 (78 squares, 19 in channels, 11 in strips)
+     - 108 (98 squares, 10 more for cells out of reach)
+   * - Spare flops
+     - about 110
+     - 83 (25 clusters have no leaf within reach that qualifies)
+   * - Cells
+     - at most 1,700
+     - 1,487
+   * - Cell area
+     - 22,500 um2 (3.0%)
+     - 18,596 um2 (2.5% of release 1.2's 737,626 um2)
+   * - Utilization
+     - 53.7% to 54.3%
+     - 54.1%
+   * - Nets routed again
+     - about 550, plus neighbours and pads
+     - 523 (108 tie-low, 83 tie-high, 83 new scan hops, 83 cut scan hops, 83 clock leaves, 83 scan-enable
+       nets), plus the neighbours that the router moves and 2 for each pad
+   * - Hold pads
+     - not given
+     - up to 166, one for each new scan hop
+
+Build
+-----
+
+The spare stage is a script on release 1.2's final database, in the manner of release 1.2's ECO:
+
+1. The clock leaves of release 1.2 are timed on sign-off's extraction, and ``scripts/spare_plan.py`` writes the
+   plan from them, the DEF and the chain file. The plan names every spare, its sites, the fillers under it, and
+   each flop's leaf, scan-enable net and chain section.
+2. Every placed cell is locked. The fillers under each new cell are taken out, the new cells are placed and
+   connected, and the placement is checked for legality.
+3. The new and touched nets are routed incrementally on Metal2 to Metal5 with Metal1 pin access, the gaps are
+   filled again, and sign-off extracts the result.
+4. Hold is repaired on that extraction, in every mode, on the new scan hops and on the data pins of every flop of a
+   leaf that took a spare flop, with 0.11 ns of margin. Release 1.2's two new hops measured 0.081 and 0.095 ns
+   before their pads.
+5. Antennas are repaired and the nets routed again until none is left, and the design is filled and written to
+   GDS.
+
+A later base-layer revision would place the clusters as fixed cells after detailed placement and before the clock
+tree, route their nets with the design and check their spacing on the final layout (*Design review*, row 22). The
+filler and incremental-route steps serve a final database only.
+
+Sign-off targets
+----------------
+
+Release 1.3 has its own configuration with the locked limits. Its frozen table starts from release 1.2's final
+layout and keeps the ports, pins, pin order, outline, placement, clock tree and logic, except the spare cells. Its
+goals:
+
+* No cell of release 1.2 is moved or removed (fill is not counted).
+* At most 1,653 cells are added, the 1,487 spares and the estimate's 166 pads, and at most 1,500 nets are routed
+  again, about twice the estimate.
+* In every mode, the worst setup slack at the slow corner and the worst hold slack at the fast corner are no more
+  than 0.010 ns below release 1.2's (run 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Release 1.2 setup, slow
+     - Release 1.2 hold, fast
+     - Target setup
+     - Target hold
+   * - func
+     - +0.542 ns
+     - +0.087 ns
+     - +0.532 ns
+     - +0.077 ns
+   * - shift
+     - +5.448 ns
+     - +0.103 ns
+     - +5.438 ns
+     - +0.093 ns
+   * - capture
+     - +1.276 ns
+     - +0.103 ns
+     - +1.266 ns
+     - +0.093 ns
+
+The frozen check's logic item cannot pass as planned. Each spare flop sits between two flops of a chain, so the
+flop after it takes its scan data from the spare flop, and the item counts that as a change of its logic. It
+applies no functional-mode hold of ``scan_en`` and takes no exception for one item alone. The item stands in
+``signoff/pending`` with the reason, and ``scripts/check_spare_splice.py`` stands in for it: every cell of
+release 1.2 keeps its cell and the drivers of its inputs, through the new hold pads, apart from the scan data pins
+behind a spare flop, whose string of spare flops must begin where release 1.2's scan data came from.
+
+Budgets
+-------
+
+The 83 spare flops bring the block to 4,547 scan flops. G0 rises to 1,557 (34.2%, under the 35% limit), G1 to 1,524
+(33.5%) and G2 to 1,466 (32.2%, above the scan check's floor of 31.7%). The plan admits a flop only while its group
+stays 0.2 points under the limit. The chains are 373 to 384 flops long, within 3% of one another, because the
+plan takes a chain only while it stays within 12 flops of the shortest.
+
+The spare flops are new sinks on leaves with a free slot, and the tree must stay within 3.0 ns of insertion delay
+and 0.6 ns of skew at every corner. The spare gates do not switch. The spare flops add their clock pins in
+functional mode and their shift in shift mode, under 1% of each workload, and each drop rises by under 1% of its
+value. The cell area rises by 2.5%, within the outline check.

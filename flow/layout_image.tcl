@@ -15,7 +15,15 @@ proc save_layout_image { } {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+
   save_image -width 640 $::env(FIGURE_DIR)/layout.png
+
+  # Cells to show, such as the spare cells of release 1.3, over the cells alone
+  if { [info exists ::env(LAYOUT_HIGHLIGHT)] && $::env(LAYOUT_HIGHLIGHT) ne "" } {
+    gui::set_display_controls "Nets/*" visible false
+    select -type Inst -name $::env(LAYOUT_HIGHLIGHT) -highlight 0
+    save_image -width 640 $::env(FIGURE_DIR)/layout_highlight.png
+  }
 }
 
 gui::show "save_layout_image" false

@@ -21,3 +21,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 15e,bfdd5e5 (scripts before commit; scratch build),"ECO both stages, whole ECO sign-off (no record)",+0.542,0,+0.087,0,0,737626,49644,"FAIL frozen (an exception for fillers matched nothing, since the check does not count fill) and record (none yet); 29 passed; cells added 32, moved 0, nets rerouted 101; own scan checks failed on escaped names in the chain file"
 15f,bfdd5e5 (scratch build),"equivalence checker on the ECO's final netlist (eleven job settings, a 3000 s budget and named resets among them) and on release 1.1's final netlist",,,,,,,,"each INCONCLUSIVE (exit 2) within 900 s, or refused for its settings: 230 cloned clock gates without partner in the RTL; the ECO's reference netlist proved against the patched RTL in 29 s"
 16,ee35b19 (19e1a2f pulled before the ECO's equivalence step),"release 1.2 (make signoff --record from a fresh clone: release 1.1, then the ECO; signoff --release on both configurations)",+0.542,0,+0.087,0,0,737626,49644,"ECO: SIGNOFF PASS (30 passed; --release 31 passed), cells added 32, moved 0, nets rerouted 101, every mode within the targets; release 1.1 part equal to run 14 (29 passed; --release 30 passed); own checks pass on both layouts; the equivalence checker proves the ECO's reference netlist but gives no answer on its final netlist (listed miss)"
+17a,7a9e780 (run 16's netlists),"equivalence checker, attempt 1: release 1.2's final netlist against its synthesized netlist, registers paired by name, cloned clock gates allowed",,,,,,,,"no answer (exit 2) in 5 s: the 1175 leaf copies of the clock gates found no partner"
+17b,7a9e780 (run 16's netlists),"equivalence checker, attempt 2: final netlists of releases 1.1 and 1.2 against their synthesized netlists, registers paired by name, cloned clock gates allowed, clock gates read as enables",,,,,,,,"proved (exit 0) in 3 s each, 16671 points; the synthesized netlists proved against their RTL in 29 s and 30 s"
+17c,7a9e780 (run 16's netlists),"equivalence checker: planted faults in release 1.2's final netlist with attempt 2's job (a NAND2 made an AND2, an XOR2 input moved, a leaf clock gate's enable moved)",,,,,,,,"each found (exit 1) in 3 to 5 s, with the changed cell named"
+17d,7a9e780 (release 1.2's final netlist with three spare clusters added by script),"equivalence checker: attempt 2's job on spare cells, then with the setting for unread registers and the resets, controls and reset cycles that it asks for",,,,,,,,"no answer (exit 2) in 9 s, the 3 spare flops without partner; the setting for unread registers refused (exit 4, then exit 3), since the spare flops hold no known value after the reset"
+17e,7a9e780 (run 16's netlists and the same spare netlist),"equivalence checker, attempt 3: free registers, clock gates read as enables, against the synthesized netlist",,,,,,,,"no answer (exit 2) after 204 s (release 1.2) and 191 s (spare netlist): no relation between the registers found"
