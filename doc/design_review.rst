@@ -342,3 +342,10 @@ release 1.2's final design with its own sign-off.
        the RTL, with cloned gates allowed and the clock gates read as enables.
      - The equivalence record of the tools notes and the runs table (runs 17a to 17e). Releases 1.1 and 1.2 are
        proved. Release 1.3 is not, because the checker refuses the spare flops (see below).
+
+Rows 19 to 22 are closed on release 1.3 (run 17g). Every spare flop is clocked by a gated-clock leaf within 17 um
+and sits in a chain section of its leaf's group, and sign-off's constrained, clocks and slack checks, the scan
+check, the shift simulation and the hand-off pass on its layout. The spare check finds every functional cell within
+148 um of a spare gate. The frozen check's figures stay within the goals set from the estimate (1,472 cells added
+against 1,653, 818 nets against 1,500). Row 23 is closed for releases 1.1 and 1.2, whose final netlists the
+equivalence checker now proves, and open for release 1.3, whose spare flops it refuses (``signoff/pending``).

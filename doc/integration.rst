@@ -102,8 +102,9 @@ BIST inputs are tied off inside the block, so the chip has no memory test access
 
 The tester must follow the protocol of the specification (Modes and scan test protocol). ``test_mode`` changes only
 while ``clk`` and ``s_axil_aclk`` are low, and ``clk`` is held low for one full period (20 ns) before and after
-every change of ``scan_en``. Shift runs at up to 50 MHz. The 12 chains hold 371 to 375 flops in release 1.2 (run 16), where the
-ECO put its three new G2 flops into chain 10 and its three new G0 flops into chain 3, and 371 or 372 in release 1.1
+every change of ``scan_en``. Shift runs at up to 50 MHz. The 12 chains hold 373 to 384 flops in release 1.3 (run 17g), where each of the
+83 spare flops sits in a section of its own clock's group, 371 to 375 in release 1.2 (run 16), where the ECO put
+its three new G2 flops into chain 10 and its three new G0 flops into chain 3, and 371 or 372 in release 1.1
 (run 02). Each chain has its own ``scan_in`` and ``scan_out`` port. Every chain ends on a flop of the shift group G0, whose clock
 has no stagger step, so ``scan_out`` follows the tester's edge at ``clk`` by the insertion delay and a clock to
 output. ``scan_out`` is low outside test mode.
@@ -129,7 +130,7 @@ one that ``scan_in`` feeds and the last one drives ``scan_out``.
      - the flop's position in the chain (0 next to ``scan_in``), its shift group (``G0``, ``G1`` or ``G2``) and its
        instance name in the netlist
 
-For example, chain 8 holds 372 flops and runs from G2 through G1 into G0::
+For example, chain 8 held 372 flops in release 1.1 and runs from G2 through G1 into G0::
 
    chain 8 scan_in[8] scan_out[8] 372 G2,G1,G0
    0 G2 u_equalizer.history[32]$_DFF_PP0_
@@ -142,7 +143,8 @@ after *k* + 1 rising edges of ``clk``. The flop at the last position drives ``sc
 with ``test_mode``, so its bit is at ``scan_out`` without a further edge. Every scan flop of the netlist is on
 one chain, and no chain runs from an earlier group into a later one. The scan shift simulation of the final
 netlist loads and unloads every chain, and the shares of flops that switch on each shift edge are 34.1%, 33.7%
-and 32.2%, of 4,458 flops in release 1.1 (run 14) and of 4,464 in release 1.2 (run 16).
+and 32.2%, of 4,458 flops in release 1.1 (run 14) and of 4,464 in release 1.2 (run 16), and 34.2%, 33.5% and
+32.2% of 4,547 in release 1.3 (run 17g).
 
 
 Port budgets
@@ -274,14 +276,15 @@ A metal-only fix on this database goes as release 1.2's ECO and release 1.3's sp
 Hand-off
 ========
 
-``make handoff``, which ``make signoff`` runs last, writes every view of release 1.2 into ``build/handoff`` from
-the ECO's final layout and its sign-off run. ``make handoff-1.1`` writes release 1.1's views into
-``build/handoff-1.1`` from release 1.1's final layout, as ``make signoff`` does after release 1.1's sign-off.
-Release 1.2's views differ from release 1.1's where the ECO changed the layout: the GDS, the netlist and chain
-file, the SPEF and the models' arcs. Ports, pins and the SDC are the same. Every arc of every release 1.2 model is
-within the 0.021 ns tolerance, and the worst margin is -0.016 ns as in release 1.1 (run 16). The figures of these
-notes are release 1.1's (run 14) where no other run is named. Release 1.2's clock insertion and skew are within
-1 ps of them, and its worst register-to-register setup at the slow corner is +0.640 ns. ``MANIFEST.txt`` in that folder lists each file with its size.
+``make handoff``, which ``make signoff`` runs last, writes every view of release 1.3 into ``build/handoff`` from
+the spare stage's final layout and its sign-off run. ``make handoff-1.2`` and ``make handoff-1.1`` write release
+1.2's and release 1.1's views into ``build/handoff-1.2`` and ``build/handoff-1.1`` from their own final layouts,
+as ``make signoff`` does after each release's sign-off. Release 1.3's views differ from release 1.2's where the
+spare stage changed the layout: the GDS, the netlist and chain file, the SPEF, the models' arcs and the new spare
+list. Ports, pins and the SDC are the same. Every arc of every release 1.3 model is within the 0.021 ns tolerance,
+and the worst margin is -0.016 ns as in releases 1.1 and 1.2 (run 17g). The figures of these notes are release
+1.1's (run 14) where no other run is named. Release 1.3's clock insertion and skew are within 3 ps of them, and its
+worst register-to-register setup at the slow corner is +0.639 ns. ``MANIFEST.txt`` in that folder lists each file with its size.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +322,9 @@ notes are release 1.1's (run 14) where no other run is named. Release 1.2's cloc
      - the scan shift simulation of the final netlist and the share of scan flops that switch on each edge
    * - ``arcs.txt``
      - every port group of every timing model against the block timed flat at the same corner
+   * - ``spare_cells.txt``
+     - every spare cell with its cell, place, orientation and cluster, and each spare flop with its clock gate,
+       scan group, chain and position (release 1.3)
 
 The timing models, ``clock_tree.txt`` and the worst paths of ``timing.txt`` use the kit's cell Liberty, revision
 0.1.4, which synthesis, the layout flow and sign-off read. The block's constraints in the functional and capture

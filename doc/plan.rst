@@ -1136,8 +1136,8 @@ Release 1.3: spare cells
 ========================
 
 Release 1.3 adds spare cells to the final layout of release 1.2, so that a later logic fix can be made in Metal1
-and above and their vias alone. No functional cell or connection changes, so release 1.3's function and netlist
-logic are release 1.2's. The clock tree and the scan chains gain the spare flops and nothing else. Releases 1.1
+and above and their vias alone. No functional cell or connection changes, so release 1.3's function is release
+1.2's. The clock tree and the scan chains gain the spare flops and nothing else. Releases 1.1
 and 1.2 stay as they are, and make still rebuilds both.
 
 Clusters

@@ -26,3 +26,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 17c,7a9e780 (run 16's netlists),"equivalence checker: planted faults in release 1.2's final netlist with attempt 2's job (a NAND2 made an AND2, an XOR2 input moved, a leaf clock gate's enable moved)",,,,,,,,"each found (exit 1) in 3 to 5 s, with the changed cell named"
 17d,7a9e780 (release 1.2's final netlist with three spare clusters added by script),"equivalence checker: attempt 2's job on spare cells, then with the setting for unread registers and the resets, controls and reset cycles that it asks for",,,,,,,,"no answer (exit 2) in 9 s, the 3 spare flops without partner; the setting for unread registers refused (exit 4, then exit 3), since the spare flops hold no known value after the reset"
 17e,7a9e780 (run 16's netlists and the same spare netlist),"equivalence checker, attempt 3: free registers, clock gates read as enables, against the synthesized netlist",,,,,,,,"no answer (exit 2) after 204 s (release 1.2) and 191 s (spare netlist): no relation between the registers found"
+17f,b23cccd (scripts before commit; run 16's build),"spare stage on release 1.2's final database, whole sign-off of release 1.3 without a record",+0.542,0,+0.087,0,0,756367,51141,"108 clusters, 1487 spares, 83 flops, 10 hold pads; every check passes but frozen logic (80 chain splices, listed as a tool row) and the record, which did not exist yet; cells added 1472, moved 0, removed 0, nets rerouted 818; worst cell 147.8 um from a spare gate, worst flop 16.8 um from its clock gate"
+17g,b23cccd,"release 1.3 (make signoff --record from a fresh clone: release 1.1, the ECO, the spare stage; signoff --release on release 1.3)",+0.542,0,+0.087,0,0,756367,51141,"spare stage: SIGNOFF OPEN (29 passed, frozen logic open as a tool row), --release SIGNOFF FAIL (30 passed, frozen); goals 15 of 15: cells added 1472, moved 0, removed 0, nets rerouted 818, every mode within 0.004 ns of run 16; releases 1.1 and 1.2 equal to run 16 (28 and 29 passed, lock passed afterwards); own checks pass on all three layouts; equivalence proves the final netlists of releases 1.1 and 1.2, no answer on release 1.3 (listed miss); make signoff 3 h 5 min, exit 2"
