@@ -108,8 +108,8 @@ $(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(HANDOFF_CHAINS) $(HANDOFF_NETLIST) scri
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef scripts/handoff_views.py | $(HANDOFF_DIR)
 	python3 scripts/handoff_views.py stamp $< $@
 
-# The spares of a release that has them, each with its place, and each flop with its clock gate and
-# chain, checked first as the chains are
+# The spares of a release that has them, each with its place, and each flop with its clock gate, that
+# gate's enable and its ties
 $(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_DEF) $(HANDOFF_CHAINS) scripts/spare_list.py scripts/check_spares.py \
 		scripts/check_scan.py | $(HANDOFF_DIR) $(HANDOFF_WORK)
 	python3 scripts/check_spares.py --def $(HANDOFF_DEF) > $(HANDOFF_WORK)/spare_check.log 2>&1 \

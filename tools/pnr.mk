@@ -182,7 +182,7 @@ pnr-clock-checks:
 	grep -m1 "faults in the clock tree" $(PNR_LOGS)/4_clock_checks_fault.log
 	grep "Clock tree checks:" $(PNR_LOGS)/4_clock_checks.log
 
-# Picture of a final design, by default release 1.3's with its spare cells shown
+# Picture of a final design, by default release 1.4's with its spare cells shown
 PNR_IMAGE_DEF       ?= $(PNR_DIR)/spare_cells/fbrx_align.def
 PNR_IMAGE_HIGHLIGHT ?= spare_x*
 pnr-layout-image:
@@ -229,10 +229,10 @@ pnr-eco-capture-length-repair:
 	cp $(PNR_CL_RESULTS)/6_final.v $(PNR_CL)/fbrx_align.v
 	cp $(PNR_CL_RESULTS)/scan_chains.txt $(PNR_CL)/scan_chains.txt
 
-# Release 1.3 spare cells, on the final design of release 1.2 as a variant of
+# Spare cells, on the final design of release 1.2 as a variant of
 # its own. The survey times release 1.2's clock leaves on sign-off's extraction
 # of it (PNR_SC_START_SPEF); the plan made from it and the DEF is applied and
-# routed by the first stage; the second repairs hold on sign-off's extraction
+# routed by the first stage; the second checks the leaves on sign-off's extraction
 # of the first (PNR_SC_SPEF) and writes the final design.
 PNR_SC_RESULTS    := $(PNR_DIR)/results/ihp-sg13g2/fbrx_align/spare_cells
 PNR_SC_ROUTED     := $(PNR_DIR)/spare_cells_routed
