@@ -82,7 +82,7 @@ PLACED_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
 SCAN_SIM_DIR := $(BUILD)/scan-shift
 include tools/scan_sim.mk
 
-# Hand-off views of release 1.3, from the spare stage's final layout, its sign-off and its scan shift
+# Hand-off views of release 1.4, from the spare stage's final layout, its sign-off and its scan shift
 # simulation, with the spare list. make handoff-1.2 and make handoff-1.1 build the earlier releases' views
 # from their own layouts into handoff-1.2 and handoff-1.1.
 HANDOFF_DEF           ?= $(PNR_DIR)/spare_cells/$(TOP).def
@@ -207,7 +207,7 @@ eco: routed-parasitics
 # Flags of the whole sign-off run, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Release 1.1, then its ECO (release 1.2), then the spare stage (release 1.3). The ECO's layout is made
+# Release 1.1, then its ECO (release 1.2), then the spare stage (release 1.4). The ECO's layout is made
 # while release 1.1's whole sign-off runs, release 1.1's shift variant, own checks and hand-off run
 # beside the ECO's whole sign-off, and release 1.2's beside the spare stage and its whole sign-off, so
 # that one whole sign-off runs at a time. Every part runs even when an earlier one fails, and the
@@ -475,11 +475,12 @@ eco-finish:
 	exit $$status
 
 #
-# Release 1.3: spare cells on release 1.2's final layout
+# Release 1.4: spare cells on release 1.2's final layout
 #
 # The plan places one cluster in each square of 160 um that holds logic and more until every cell is
-# in reach, and gives each spare flop a clock leaf and a chain section. The stage applies it on release
-# 1.2's final database, routes it, and pads hold on sign-off's extraction of that.
+# in reach, and gives each spare flop a clock leaf with a free slot. The stage applies it on release
+# 1.2's final database and routes it, checks the leaves on sign-off's extraction of that, and the final
+# layout is timed on sign-off's extraction before the whole sign-off.
 
 include flow/spare_cells.mk
 
@@ -489,6 +490,7 @@ SPARE_SIGNOFF     = signoff run $(SPARE_CONFIG) -D build=$(BUILD)
 SPARE_LAYOUT     := $(PNR_DIR)/$(SPARE_NAME)
 SPARE_SIGNOFF_OUT := $(SIGNOFF_DIR)/$(TOP)_$(SPARE_NAME)
 SPARE_ROUTED_SIGNOFF_DIR := $(SIGNOFF_DIR)/$(SPARE_NAME)-routed
+SPARE_TIMING_DIR  := $(SIGNOFF_DIR)/$(SPARE_NAME)-timing
 
 .PHONY: spare-plan spare-layout
 spare-plan:
@@ -499,7 +501,7 @@ spare-plan:
 	mv $(PNR_SC_PLAN).tmp $(PNR_SC_PLAN)
 	grep '^# [a-z]' $(PNR_SC_PLAN)
 
-# Lock, design and bench of release 1.3's configuration, whose design is release 1.2's
+# Lock, design and bench of release 1.4's configuration, whose design is release 1.2's
 .PHONY: spare-bench
 spare-bench: $(ECO_DESIGN)
 	$(SPARE_SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/$(SPARE_NAME)-bench
@@ -511,39 +513,49 @@ spare-layout: spare-plan
 	@ls $(SPARE_ROUTED_SIGNOFF_DIR)/parasitics/*.spef > /dev/null || { echo "no parasitics in $(SPARE_ROUTED_SIGNOFF_DIR)"; exit 1; }
 	$(MAKE) --no-print-directory pnr-spare-cells-repair \
 		PNR_SC_SPEF=$(abspath $(SPARE_ROUTED_SIGNOFF_DIR)/parasitics)
+	$(MAKE) --no-print-directory spare-timing
 
-# The own checks, equivalence and views of release 1.3, with the release 1.1 rules pointed at the spare
+# The final layout on sign-off's extraction, before the whole sign-off. A part run ends PARTIAL with
+# exit 0 even when a check fails, so the failing lines decide.
+.PHONY: spare-timing
+spare-timing:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SPARE_SIGNOFF) -j $(SIGNOFF_CORES) --only parasitics,slack --out $(SPARE_TIMING_DIR) \
+		> $(SIGNOFF_LOGS)/spare-timing.log 2>&1; status=$$?; \
+	grep -e '^PASS' -e '^FAIL' -e '^SIGNOFF' -e 'fail ' $(SIGNOFF_LOGS)/spare-timing.log; \
+	python3 scripts/slack_table.py $(SPARE_TIMING_DIR)/report.json || status=1; \
+	if grep -q -e '^FAIL' -e '^ERROR' $(SIGNOFF_LOGS)/spare-timing.log; then status=1; fi; \
+	grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_LOGS)/spare-timing.log || status=1; \
+	exit $$status
+
+# The own checks, equivalence and views of release 1.4, with the release 1.1 rules pointed at the spare
 # stage's layout, its sign-off runs and folders of its own
 SPARE_DIR   := $(BUILD)/$(SPARE_NAME)
+SPARE_STRIPPED := $(SPARE_DIR)/stripped/$(TOP).v
 SPARE_FINAL = FINAL_NETLIST=$(SPARE_LAYOUT)/$(TOP).v FINAL_DEF=$(SPARE_LAYOUT)/$(TOP).def \
 	FINAL_CHAINS=$(SPARE_LAYOUT)/scan_chains.txt SPEF_DIR=$(SPARE_SIGNOFF_OUT)/parasitics \
 	SCAN_SIM_DIR=$(SPARE_DIR)/scan-shift
 
-.PHONY: spare-checks final-spares final-spares-fault spare-handoff spare-finish signoff-spares
+.PHONY: spare-checks final-spares final-spares-fault final-scan-spares-fault spare-handoff spare-finish signoff-spares
 spare-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -k final-checks $(SPARE_FINAL) FINAL_CHECKS_XCHECK=eco-xcheck || status=1; \
-	$(MAKE) --no-print-directory -k final-spares final-spares-fault final-spare-splice final-spare-splice-fault \
+	$(MAKE) --no-print-directory -k final-spares final-spares-fault final-scan-spares-fault spare-strip-fault \
 		$(SPARE_FINAL) || status=1; \
 	exit $$status
 
-# Every cell within reach of a spare gate and every spare flop next to its clock gate, and the check
-# must fail on copies of the layout with a cluster taken out and a flop moved away
+# Every cell within reach of a spare gate and every spare flop next to its clock gate and near its
+# cluster, and the check must fail on bad copies of the layout
 final-spares:
 	python3 scripts/check_spares.py --def $(FINAL_DEF)
 
 final-spares-fault:
 	tests/faults/spares/run.sh $(FINAL_DEF)
 
-# Every cell of release 1.2 keeps its cell and the drivers of its inputs, apart from the scan data of
-# the flop after each spare flop; this stands in for sign-off's frozen logic item (signoff/pending). It
-# must fail on a copy with one functional gate input moved.
-.PHONY: final-spare-splice final-spare-splice-fault
-final-spare-splice:
-	python3 scripts/check_spare_splice.py $(ECO_LAYOUT)/$(TOP).v $(FINAL_NETLIST)
-
-final-spare-splice-fault:
-	tests/faults/spare_splice/run.sh $(ECO_LAYOUT)/$(TOP).v $(FINAL_NETLIST)
+# The scan scripts must set aside only spare flops tied as the plan ties them, and fail on a spare
+# flop tied otherwise and on a design flop taken off its chain
+final-scan-spares-fault:
+	tests/faults/scan_spares/run.sh $(FINAL_NETLIST) $(FINAL_CHAINS)
 
 spare-handoff:
 	$(MAKE) --no-print-directory handoff
@@ -573,8 +585,21 @@ spare-finish:
 
 $(eval $(call equiv_paired_job,$(BUILD)/equiv-layout,$(PNR_ECO)/$(TOP).v,$(SYNTH_NETLIST),$(EQUIV_SYNTH_DIR)/proved))
 $(eval $(call equiv_paired_job,$(BUILD)/equiv-layout-$(ECO_NAME),$(ECO_LAYOUT)/$(TOP).v,$(ECO_NETLIST),$(ECO_DIR)/equiv-synth/proved))
-$(eval $(call equiv_paired_job,$(BUILD)/equiv-layout-$(SPARE_NAME),$(SPARE_LAYOUT)/$(TOP).v,$(ECO_NETLIST),$(ECO_DIR)/equiv-synth/proved))
+$(eval $(call equiv_paired_job,$(BUILD)/equiv-layout-$(SPARE_NAME),$(SPARE_STRIPPED),$(ECO_NETLIST),$(ECO_DIR)/equiv-synth/proved))
 $(eval $(call equiv_paired_fault,$(BUILD)/equiv-layout-fault,$(ECO_LAYOUT)/$(TOP).v,$(ECO_NETLIST)))
+$(eval $(call equiv_paired_fault,$(BUILD)/equiv-layout-$(SPARE_NAME)-fault,$(SPARE_STRIPPED),$(ECO_NETLIST)))
+
+# Release 1.4's final netlist without its spare cells, for the paired job. The structural step fails
+# if a spare cell drives any pin outside the spares, and must fail on a copy with a spare gate's output
+# wired to a functional pin.
+$(SPARE_STRIPPED): $(SPARE_LAYOUT)/$(TOP).v scripts/strip_spares.py
+	mkdir -p $(dir $@)
+	python3 scripts/strip_spares.py $< --out $@.tmp
+	mv $@.tmp $@
+
+.PHONY: spare-strip-fault
+spare-strip-fault:
+	tests/faults/spare_strip/run.sh $(SPARE_LAYOUT)/$(TOP).v
 
 $(ECO_DIR)/equiv-synth/proved: $(ECO_DESIGN) FORCE
 	$(ECO_MAKE) equiv-synth
@@ -582,5 +607,5 @@ $(ECO_DIR)/equiv-synth/proved: $(ECO_DESIGN) FORCE
 .PHONY: equiv-layout eco-equiv-layout spare-equiv equiv-layout-fault
 equiv-layout: $(BUILD)/equiv-layout/proved
 eco-equiv-layout: $(BUILD)/equiv-layout-$(ECO_NAME)/proved
-spare-equiv: $(BUILD)/equiv-layout-$(SPARE_NAME)/proved
+spare-equiv: $(BUILD)/equiv-layout-$(SPARE_NAME)/proved $(BUILD)/equiv-layout-$(SPARE_NAME)-fault/refuted
 equiv-layout-fault: $(BUILD)/equiv-layout-fault/refuted

@@ -1,13 +1,12 @@
-# Release 1.3 spare cells, settings of the spare stage
+# Spare cells, settings of the spare stage
 
 # The spare flop, the cell of every scan flop of the design
 export SPARE_FLOP_CELL = sg13g2_sdfrbpq_1
 
-# The new scan hops and the flops of the leaves that take a spare flop are
-# padded to 0.11 ns of hold on sign-off's extraction, above the release's hold
-# goals of +0.093 ns (shift and capture, fast corner) with room for the pads'
-# own wires. Release 1.2's two new hops measured 0.081 and 0.095 ns. An
-# endpoint under 0.55 ns of setup stops the stage, as in release 1.2.
-export SPARE_HOLD_MARGIN  = 0.11
-export SPARE_HOLD_CELL    = sg13g2_dlygate4sd1_1
-export SPARE_SETUP_MARGIN = 0.55
+# The flops of a leaf that takes a spare flop must keep 0.093 ns of hold on
+# sign-off's extraction, the release's hold goal in shift and capture at the
+# fast corner, and 0.55 ns of setup. The plan takes only leaves with 0.12 ns
+# and 0.65 ns, and one more sink costs about 10 ps and 24 ps. The stage adds
+# no hold pad, so an endpoint under either floor stops it.
+export SPARE_HOLD_FLOOR  = 0.093
+export SPARE_SETUP_FLOOR = 0.55

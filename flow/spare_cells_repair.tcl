@@ -1,6 +1,6 @@
-# Release 1.3, second stage: the new scan hops and the flops of the leaves
-# that took a spare flop, timed in every mode on sign-off's extraction of the
-# first stage, get hold pads where they are short of the margin. Antennas are
+# Spare cells, second stage: the flops of the leaves that took a spare flop,
+# timed in every mode on sign-off's extraction of the first stage, must keep
+# the floors; the stage adds no hold pad and stops instead. Antennas are
 # repaired and the nets routed again until none is left, then the design is
 # filled and written.
 
@@ -35,32 +35,16 @@ proc sequential { inst } {
   return [regexp {^sg13g2_(s?df|dlh|dll|s?lgcp)|^RM_} [[$inst getMaster] getName]]
 }
 
-# Endpoints: each spare flop's scan data, the scan data of the flop after it,
-# and the data pins of every flop on a leaf that took a spare flop
-set chains_file [open $::env(SPARE_CHAINS_IN)]
-set chain_rows {}
-while { [gets $chains_file line] >= 0 } {
-  if { ![string match "#*" $line] && [string trim $line] ne "" } {
-    lappend chain_rows $line
-  }
-}
-close $chains_file
-
+# Endpoints: the data and scan pins of every flop on a leaf that took a
+# spare flop. The spare flop itself is held in reset with its data tied, so
+# no path starts or ends at it.
 set endpoints {}
 set spare_flops 0
-for { set index 0 } { $index < [llength $chain_rows] } { incr index } {
-  lassign [lindex $chain_rows $index] chain order name group
-  if { ![string match spare_* $name] } {
+foreach flop [$block getInsts] {
+  if { ![string match spare_x* [$flop getName]] || ![sequential $flop] } {
     continue
   }
   incr spare_flops
-  set flop [inst_named $name]
-  dict set endpoints $name/SCD [$flop findITerm SCD]
-  lassign [lindex $chain_rows [expr { $index + 1 }]] next_chain next_order next_name
-  if { $next_chain eq $chain } {
-    set next [inst_named $next_name]
-    dict set endpoints "[$next getName]/SCD" [$next findITerm SCD]
-  }
   foreach load [net_loads [[$flop findITerm CLK] getNet]] {
     set inst [$load getInst]
     if { $inst eq $flop || ![sequential $inst] } {
@@ -74,7 +58,7 @@ for { set index 0 } { $index < [llength $chain_rows] } { incr index } {
     }
   }
 }
-note "Spare repair: $spare_flops spare flops, [dict size $endpoints] endpoints"
+note "Spare check: $spare_flops spare flops, [dict size $endpoints] endpoints on their leaves"
 
 # Slack of an endpoint, the worst over every mode and corner
 proc endpoint_slack { iterm kind } {
@@ -97,70 +81,19 @@ proc report_endpoints { endpoints stage } {
       set worst_hold $hold
     }
   }
-  note "Spare repair $stage: endpoints of the change at worst setup $worst_setup ns, hold $worst_hold ns"
+  note "Spare check $stage: endpoints of the change at worst setup $worst_setup ns, hold $worst_hold ns"
   return [list $worst_setup $worst_hold]
 }
 
-lassign [report_endpoints $endpoints "before"] worst_setup worst_hold
-note [format "Spare repair before, whole design: setup %.3f ns, hold %.3f ns" \
+lassign [report_endpoints $endpoints "on sign-off's extraction"] worst_setup worst_hold
+note [format "Spare check, whole design on sign-off's extraction: setup %.3f ns, hold %.3f ns" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
-if { $worst_setup ne "INF" && $worst_setup < $::env(SPARE_SETUP_MARGIN) } {
-  error "An endpoint of the spare cells has $worst_setup ns of setup slack, under $::env(SPARE_SETUP_MARGIN)"
+if { $worst_setup ne "INF" && $worst_setup < $::env(SPARE_SETUP_FLOOR) } {
+  error "An endpoint on a spare flop's leaf has $worst_setup ns of setup slack, under $::env(SPARE_SETUP_FLOOR)"
 }
-
-# Hold pads: a delay cell ahead of each endpoint short of the margin, on free
-# sites next to it, in rounds until every endpoint has the margin
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-  }
+if { $worst_hold ne "INF" && $worst_hold < $::env(SPARE_HOLD_FLOOR) } {
+  error "An endpoint on a spare flop's leaf has $worst_hold ns of hold slack, under $::env(SPARE_HOLD_FLOOR)"
 }
-global_route -start_incremental
-index_fillers
-set pads 0
-for { set round 1 } { $round <= 3 } { incr round } {
-  set short {}
-  dict for {name iterm} $endpoints {
-    set hold [endpoint_slack $iterm slack_min]
-    if { $hold ne "INF" && $hold < $::env(SPARE_HOLD_MARGIN) } {
-      lappend short $iterm
-    }
-  }
-  if { [llength $short] == 0 } {
-    break
-  }
-  foreach iterm $short {
-    incr pads
-    set old_net [$iterm getNet]
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set pad [insert_buffer -buffer_cell $::env(SPARE_HOLD_CELL) -load_pins [get_pins $pin_name] \
-      -buffer_name spare_hold_$pads -net_name spare_hold_net_$pads]
-    set pad_inst [$block findInst [get_full_name $pad]]
-    lassign [pin_location $iterm] x y
-    place_centred $pad_inst $x $y
-    place_on_fill $pad_inst
-    lappend ::new_insts $pad_inst
-    touch $old_net
-    touch [$iterm getNet]
-  }
-  note "Spare repair round $round: [llength $short] hold pads"
-}
-
-# Routing of what changed, then antennas until none is left
-if { [llength $::new_insts] > 0 } {
-  detailed_placement
-  dict for {name net} $::touched_nets {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set_net_routing -layers Metal2-Metal5 [dict values $::touched_nets]
-}
-global_route -end_incremental
-if { [llength $::new_insts] > 0 } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_spare_cells_repair_drc.rpt
-}
-note "Spare repair: $pads hold pads, [dict size $::touched_nets] nets routed again"
 
 set antenna_rounds 0
 while { [set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_spare_antennas.rpt]] > 0 } {
@@ -188,9 +121,9 @@ while { [set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_spare
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/6_spare_cells_antenna_drc.rpt
-  note "Spare repair antenna round $antenna_rounds: $violations violations, [expr { [llength [$block getInsts]] - $before }] cells added"
+  note "Spare check antenna round $antenna_rounds: $violations violations, [expr { [llength [$block getInsts]] - $before }] cells added"
 }
-note "Spare repair: no antenna violation left after $antenna_rounds rounds of repair"
+note "Spare check: no antenna violation left after $antenna_rounds rounds of repair"
 
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" } {
@@ -206,8 +139,8 @@ write_spef $::env(RESULTS_DIR)/6_spare.spef
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $::env(RESULTS_DIR)/6_spare.spef
 }
-report_endpoints $endpoints "after, on the router's extraction"
-note [format "Spare repair after, whole design on the router's extraction: setup %.3f ns, hold %.3f ns" \
+report_endpoints $endpoints "after antenna repair, on the router's extraction"
+note [format "Spare check after antenna repair, whole design on the router's extraction: setup %.3f ns, hold %.3f ns" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 write_db $::env(RESULTS_DIR)/6_final.odb

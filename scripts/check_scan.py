@@ -13,6 +13,10 @@ LENGTH_SPREAD = 0.05
 CHAIN_COUNT = 12
 GROUP_MUX = re.compile(r"^u_clk_mux_g([0-2])[./]u_cell$")
 
+# Spare flops: the cluster prefix and count in the name, and the pins on the cluster's tie-low
+SPARE_FLOP = re.compile(r"^(spare_x\d\d_y\d\d)_\w+_(\d+)$")
+SPARE_TIED_PINS = ("D", "SCD", "SCE", "RESET_B")
+
 
 class CheckError(Exception):
     pass
@@ -510,6 +514,46 @@ def first_stage(netlist, flop):
     return netlist.cell(others.pop()).flop and any(pin == "D" for _, pin in loads)
 
 
+def spare_fault(netlist, flop):
+    """Why a spare_x flop is no spare held in reset, or None when it is one."""
+    match = SPARE_FLOP.match(flop)
+    if not match:
+        return "its name gives no cluster and count"
+    tie = f"{match.group(1)}_tielo_{match.group(2)}"
+    if tie not in netlist.instances or netlist.instances[tie][0] != "sg13g2_tielo":
+        return f"its cluster has no sg13g2_tielo {tie}"
+    low = netlist.net(tie, "L_LO")
+    if low is None:
+        return f"{tie} drives no net"
+    view = netlist.cell(flop)
+    for pin in SPARE_TIED_PINS:
+        if pin not in view.directions:
+            return f"{view.name} has no pin {pin}"
+        net = netlist.net(flop, pin)
+        if net != low:
+            return f"its {pin} is on {net or 'no net'}, not on {low} of {tie}"
+    for pin in view.outputs:
+        loads = netlist.loads.get(netlist.net(flop, pin)) or []
+        if loads:
+            instance, load = loads[0]
+            return f"its {pin} drives {'port ' + load if instance == 'port' else instance + '/' + load}"
+    return None
+
+
+def spare_flops(netlist, flops):
+    """The spare flops held in reset, and the reason why each other spare_x flop is none."""
+    spares, others = set(), {}
+    for flop in flops:
+        if not flop.startswith("spare_x"):
+            continue
+        reason = spare_fault(netlist, flop)
+        if reason:
+            others[flop] = reason
+        else:
+            spares.add(flop)
+    return spares, others
+
+
 def unit_of(instance):
     return instance.split(".", 1)[0] if instance.startswith("u_") and "." in instance else "(top)"
 
@@ -531,6 +575,15 @@ def read_chains(path):
     return chains
 
 
+def kit_liberty():
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    return [
+        f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+        f"{kit}/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib",
+        f"{kit}/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib",
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
@@ -540,18 +593,18 @@ def main():
     parser.add_argument("--liberty", action="append", help="Liberty files (default: the kit's cells and SRAMs, typical)")
     options = parser.parse_args()
 
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    liberty = options.liberty or [
-        f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
-        f"{kit}/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib",
-        f"{kit}/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib",
-    ]
     failures = []
     try:
-        netlist = Netlist(options.netlist, read_liberty(liberty))
+        netlist = Netlist(options.netlist, read_liberty(options.liberty or kit_liberty()))
         flops = sorted(name for name in netlist.instances if netlist.cell(name).flop)
         if not flops:
             raise CheckError("netlist: no flops")
+
+        # Spare flops never shift, so they stay out of the shares and the chains
+        spares, others = spare_flops(netlist, flops)
+        if spares:
+            print(f"spare flops: {len(spares)}, held in reset, off the chains")
+            flops = [flop for flop in flops if flop not in spares]
         group = {flop: group_of(netlist, flop) for flop in flops}
 
         # Shares per group and unit
@@ -571,7 +624,7 @@ def main():
                 failures.append(f"G{index} holds {share:.1f}% of the flops, outside {SHARE_RANGE[0]}% to {SHARE_RANGE[1]}%")
 
         if options.chains:
-            failures += check_chains(netlist, flops, group, read_chains(options.chains))
+            failures += check_chains(netlist, flops, group, read_chains(options.chains), spares, others)
         else:
             print("chains: not checked, no chain file given")
     except (CheckError, OSError) as error:
@@ -583,7 +636,7 @@ def main():
     return 1 if failures else 0
 
 
-def check_chains(netlist, flops, group, chains):
+def check_chains(netlist, flops, group, chains, spares, others):
     failures = []
     plain_flops = [flop for flop in flops if "SCD" not in netlist.cell(flop).directions]
     if plain_flops:
@@ -600,6 +653,10 @@ def check_chains(netlist, flops, group, chains):
         members = [name for _, name, _ in links]
         seen.update(members)
         lengths[chain] = len(members)
+        held = [name for name in members if name in spares]
+        if held:
+            failures.append(f"chain {chain}: {held[0]} is a spare flop held in reset, which cannot shift")
+            continue
         unknown = [name for name in members if name not in group]
         if unknown:
             failures.append(f"chain {chain}: {unknown[0]} is no flop of the netlist")
@@ -635,6 +692,8 @@ def check_chains(netlist, flops, group, chains):
     missing = [flop for flop in flops if flop not in seen]
     if missing:
         failures.append(f"{len(missing)} flops are on no chain, such as {missing[0]}")
+    for flop in [flop for flop in missing if flop in others][:5]:
+        failures.append(f"{flop} is on no chain and is no spare flop: {others[flop]}")
     if lengths:
         shortest, longest = min(lengths.values()), max(lengths.values())
         print(f"chain lengths: {shortest} to {longest}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cell clusters of a final layout: reach over the logic, flops at their clock gates, tie nets."""
+"""Spare cell clusters of a final layout: reach over the logic, flops at their clock gates and clusters, tie nets."""
 
 import argparse
 import collections
@@ -23,16 +23,19 @@ TIE_LOW = "tielo"
 TIE_HIGH = "tiehi"
 OPTIONAL = (FLOP,)
 
-# Flop pins held by the cluster's ties; CLK, SCD and SCE belong to the clock tree and the chain
-FLOP_LOW_PINS = ("D",)
-FLOP_HIGH_PINS = ("RESET_B",)
+# Flop pins held by the cluster's tielo. The flop is on no chain, and the tiehi is a spare tie
+# that drives nothing until an ECO uses it.
+FLOP_LOW_PINS = ("D", "SCD", "SCE", "RESET_B")
 FLOP_CLOCK_PIN = "CLK"
 CLOCK_GATE = "sg13g2_slgcp_1"
 CLOCK_GATE_OUTPUT = "GCLK"
 
-# Reach, Manhattan between cell centres
+# Reach, Manhattan between cell centres. A cluster's centre is the mean of its gates and ties,
+# and a flop farther than APART from it counts as placed apart.
 GATE_REACH = 160.0
 FLOP_REACH = 20.0
+CENTRE_REACH = 80.0
+APART = 20.0
 
 NOT_LOGIC = ("SPACER", "WELLTAP", "ANTENNACELL")
 LISTED = 10
@@ -122,7 +125,8 @@ class Layout:
         return x + width / 2, y + height / 2
 
 
-def read_def(path, cells):
+def read_def(path, cells, all_nets=False):
+    """The layout's components, and its nets that touch a spare, or every net with all_nets."""
     layout = Layout()
     with open(path) as handle:
         lines = iter(handle)
@@ -137,7 +141,7 @@ def read_def(path, cells):
                     raise ValueError("COMPONENTS before UNITS")
                 read_components(layout, lines, int(line.split()[1]), cells)
             elif line.startswith("NETS "):
-                read_nets(layout, lines, int(line.split()[1]))
+                read_nets(layout, lines, int(line.split()[1]), all_nets)
     if layout.units is None or layout.die is None:
         raise ValueError("no UNITS or DIEAREA")
     if not layout.masters:
@@ -173,7 +177,7 @@ def read_components(layout, lines, declared, cells):
         raise ValueError(f"COMPONENTS declares {declared} and holds {count}")
 
 
-def read_nets(layout, lines, declared):
+def read_nets(layout, lines, declared, all_nets=False):
     # Only the connections are read. They run from the net's name up to its first '+' or ';',
     # and the wiring that follows is skipped line by line.
     count = 0
@@ -194,10 +198,10 @@ def read_nets(layout, lines, declared):
             net, _, rest = connections.partition(" ")
             net = net.replace("\\", "")
             pins = [(instance.replace("\\", ""), pin) for instance, pin in CONNECTION.findall(rest)]
-            if any(instance in layout.spares for instance, _ in pins):
+            if all_nets or any(instance in layout.spares for instance, _ in pins):
                 layout.nets[net] = pins
                 for instance, pin in pins:
-                    if instance in layout.spares:
+                    if all_nets or instance in layout.spares:
                         layout.pin_nets[(instance, pin)] = net
             head = None
     else:
@@ -212,10 +216,14 @@ class Cluster:
         self.tie_low = tie_low
         self.low_net = net
         self.tie_high = None
-        self.high_net = None
         self.members = [tie_low]
         self.flop = None
         self.label = None
+
+    def centre(self, layout, cells):
+        """Mean of the centres of the gates and ties."""
+        points = [layout.centre(name, cells) for name in self.members if spare_kind(name)[1] != FLOP]
+        return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
 
 
 def spare_kind(name):
@@ -267,7 +275,6 @@ def group_clusters(layout, cells):
             by_low_net[cluster.low_net] = cluster
 
     # Gates and flops join the cluster whose tielo net holds one of their inputs
-    by_high_net = {}
     for name in sorted(layout.spares):
         kind = kinds[name][1]
         if kind not in CLUSTER or kind in (TIE_LOW, TIE_HIGH):
@@ -279,32 +286,18 @@ def group_clusters(layout, cells):
             continue
         cluster = found[0]
         cluster.members.append(name)
-        if kind == FLOP:
+        if kind == FLOP and cluster.flop is None:
             cluster.flop = name
-            for pin in FLOP_HIGH_PINS:
-                if layout.pin_nets.get((name, pin)) is not None:
-                    by_high_net[layout.pin_nets[(name, pin)]] = cluster
 
-    # A tiehi joins the cluster of the flop that it holds in reset. Otherwise it joins, by name,
-    # the cluster whose tielo has the same square and count.
+    # A tiehi drives nothing, so it joins by name the cluster whose tielo has the same square and count
     by_name = {(kinds[key][0], kinds[key][2]): cluster for key, cluster in clusters.items()}
-    ties = sorted(name for name in layout.spares if kinds[name][1] == TIE_HIGH)
-    for by_reset in (True, False):
-        for name in ties:
-            if any(name in cluster.members for cluster in clusters.values()):
-                continue
-            net = output_net(layout, cells, name)
-            if by_reset:
-                cluster = by_high_net.get(net)
-            else:
-                cluster = by_name.get((kinds[name][0], kinds[name][2]))
-                if cluster is None or cluster.tie_high is not None:
-                    loose.append(f"{name} holds no spare flop in reset, and its name's cluster has a tiehi")
-                    continue
-            if cluster is not None and cluster.tie_high is None:
-                cluster.tie_high = name
-                cluster.high_net = net
-                cluster.members.append(name)
+    for name in sorted(name for name in layout.spares if kinds[name][1] == TIE_HIGH):
+        cluster = by_name.get((kinds[name][0], kinds[name][2]))
+        if cluster is None:
+            loose.append(f"{name} has no tielo of the same square and count")
+            continue
+        cluster.tie_high = name
+        cluster.members.append(name)
 
     # Labels: the square, then the order of the tielo counts within it
     ordinal = collections.Counter()
@@ -329,24 +322,22 @@ def check_cluster(cluster, layout, cells):
     if cluster.low_net is None:
         misses.append(f"{title}: the tielo drives no net")
 
+    count = spare_kind(cluster.tie_low)[2]
     for name in cluster.members:
-        kind = spare_kind(name)[1]
+        _, kind, number = spare_kind(name)
         master = layout.components[name][0]
-        if kind in (TIE_LOW, TIE_HIGH):
+        if number // CLUSTER[kind] != count:
+            misses.append(f"{name} is numbered for count {number // CLUSTER[kind]} of its square, "
+                          f"its tielo {cluster.tie_low} for count {count}")
+        if kind == TIE_LOW:
             continue
-        for pin in tied_pins(cells, master, kind):
-            net = layout.pin_nets.get((name, pin))
-            if net is None or net != cluster.low_net:
-                misses.append(f"{name}/{pin} is on {net or 'no net'}, not on the tielo net {cluster.low_net}")
-        if kind == FLOP:
-            for pin in FLOP_HIGH_PINS:
+        if kind != TIE_HIGH:
+            for pin in tied_pins(cells, master, kind):
                 net = layout.pin_nets.get((name, pin))
-                if net is None or net != cluster.high_net:
-                    misses.append(f"{name}/{pin} is on {net or 'no net'}, not on the tiehi net "
-                                  f"{cluster.high_net or '(no tiehi)'}")
-            continue
+                if net is None or net != cluster.low_net:
+                    misses.append(f"{name}/{pin} is on {net or 'no net'}, not on the tielo net {cluster.low_net}")
 
-        # Gate outputs stay unloaded until an ECO uses them
+        # Outputs of the gates, the flop and the tiehi stay unloaded until an ECO uses them
         for pin in output_pins(cells, master):
             net = layout.pin_nets.get((name, pin))
             loads = [f"{instance}/{other}" for instance, other in layout.nets.get(net, ())
@@ -421,6 +412,8 @@ def main():
     parser.add_argument("--lef", nargs="+", help="cell and macro LEFs (default: the kit's)")
     parser.add_argument("--reach", type=float, default=GATE_REACH, help="um from a functional cell to a spare gate")
     parser.add_argument("--flop-reach", type=float, default=FLOP_REACH, help="um from a spare flop to its clock gate")
+    parser.add_argument("--centre-reach", type=float, default=CENTRE_REACH,
+                        help="um from a spare flop to its cluster's centre")
     args = parser.parse_args()
 
     try:
@@ -473,6 +466,25 @@ def main():
     miss("spare flops not clocked by a clock gate", unclocked)
     miss(f"spare flops farther than {args.flop_reach:g} um from their clock gate", far_flops)
 
+    # Spare flops near their clusters
+    far_centres = []
+    apart = 0
+    worst_centre = (0.0, None, None)
+    for cluster in clusters.values():
+        if cluster.flop is None:
+            continue
+        flop_x, flop_y = layout.centre(cluster.flop, cells)
+        centre_x, centre_y = cluster.centre(layout, cells)
+        distance = abs(flop_x - centre_x) + abs(flop_y - centre_y)
+        if distance > APART:
+            apart += 1
+        if distance > worst_centre[0] or worst_centre[1] is None:
+            worst_centre = (distance, cluster.flop, cluster.label)
+        if distance > args.centre_reach:
+            far_centres.append(f"{cluster.flop} is {distance:.2f} um from the centre ({centre_x:.2f}, "
+                               f"{centre_y:.2f}) of cluster {cluster.label}")
+    miss(f"spare flops farther than {args.centre_reach:g} um from their cluster's centre", far_centres)
+
     # Every functional cell within reach of a spare gate
     gates = [layout.centre(name, cells) for name in layout.spares
              if spare_kind(name)[1] in CLUSTER and spare_kind(name)[1] not in (FLOP, TIE_LOW, TIE_HIGH)]
@@ -501,6 +513,8 @@ def main():
     with_flop = sum(1 for cluster in clusters.values() if cluster.flop is not None)
     print(f"clusters {len(clusters)}")
     print(f"clusters with a flop {with_flop}")
+    print(f"clusters without a flop {len(clusters) - with_flop}")
+    print(f"flops apart from their cluster {apart} (more than {APART:g} um from its centre)")
     print(f"spare cells {len(layout.spares)} ({len(gates)} gates, {len(flops)} flops)")
     print(f"spare area {area:.2f} um2")
     if worst_cell[1] is not None and gates:
@@ -513,6 +527,11 @@ def main():
               f"({worst_flop[1]}, gate {worst_flop[2]})")
     else:
         print("worst spare flop: none clocked by a clock gate")
+    if worst_centre[1] is not None:
+        print(f"worst spare flop {worst_centre[0]:.2f} um from its cluster's centre "
+              f"({worst_centre[1]}, cluster {worst_centre[2]})")
+    else:
+        print("worst spare flop: no flop in a cluster")
 
     for reason, lines in misses.items():
         print(f"{reason}: {len(lines)}")
@@ -520,14 +539,16 @@ def main():
             print(f"  {line}")
 
     flop_text = f"{worst_flop[0]:.2f} um" if worst_flop[1] is not None else "none"
+    centre_text = f"{worst_centre[0]:.2f} um" if worst_centre[1] is not None else "none"
     cell_text = f"{worst_cell[0]:.2f} um" if gates else "no gate"
-    figure = (f"{len(clusters)} clusters, {len(layout.spares)} cells, worst cell {cell_text}, "
-              f"worst flop {flop_text}")
+    figure = (f"{len(clusters)} clusters ({with_flop} with a flop, {apart} apart), {len(layout.spares)} cells, "
+              f"worst cell {cell_text}, worst flop {flop_text} to its clock gate and {centre_text} to its centre")
     if misses:
         reasons = "; ".join(f"{reason} ({len(lines)})" for reason, lines in misses.items())
         print(f"FAIL {NAME} {figure}: {reasons}")
         return 1
-    print(f"PASS {NAME} {figure}, reach {args.reach:g} um to a gate and {args.flop_reach:g} um to a clock gate")
+    print(f"PASS {NAME} {figure}, reach {args.reach:g} um to a gate, {args.flop_reach:g} um to a clock gate "
+          f"and {args.centre_reach:g} um to the centre")
     return 0
 
 

@@ -10,7 +10,8 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_scan import GROUP_MUX, Cell, CheckError, Netlist, liberty_group, liberty_tokens, read_chains  # noqa: E402
+from check_scan import (GROUP_MUX, Cell, CheckError, Netlist, liberty_group, liberty_tokens, read_chains,  # noqa: E402
+                        spare_flops)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -565,6 +566,8 @@ def arguments():
     parser.add_argument("--liberty", help="standard cell Liberty (default: the kit's slow corner)")
     parser.add_argument("--macro-liberty", action="append", help="SRAM Liberty (default: the kit's slow corner)")
     parser.add_argument("--make", default=os.environ.get("MAKE", "make"))
+    parser.add_argument("--inputs-only", action="store_true",
+                        help="read and check the netlist and chain file, and stop before the models and the simulation")
     return parser.parse_args()
 
 
@@ -577,29 +580,24 @@ def main():
         f"{kit}/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
         f"{kit}/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
     ]
-    out = os.path.abspath(options.out)
-    os.makedirs(out, exist_ok=True)
-    for stale in ("sim.log", "trace.txt"):
-        if os.path.exists(os.path.join(out, stale)):
-            os.remove(os.path.join(out, stale))
-
     failures = []
     try:
-        failures = run(options, liberty, macro_liberty, out)
+        if options.inputs_only:
+            read_inputs(options, liberty, macro_liberty)
+        else:
+            failures = run(options, liberty, macro_liberty, os.path.abspath(options.out))
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         failures.append(f"{type(error).__name__}: {error}" if not isinstance(error, CheckError) else str(error))
 
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"run time: {time.time() - started:.0f} s")
-    print("scan shift simulation: " + ("FAIL" if failures else "PASS"))
+    print(f"scan shift {'inputs' if options.inputs_only else 'simulation'}: " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
 
-def run(options, liberty, macro_liberty, out):
-    failures = []
-
-    # Library, netlist and chains
+def read_inputs(options, liberty, macro_liberty):
+    """Library, netlist and chains, with every flop but the spares on exactly one chain."""
     views = read_library(liberty, macro=False)
     for path in macro_liberty:
         views.update(read_library(path, macro=True))
@@ -607,21 +605,40 @@ def run(options, liberty, macro_liberty, out):
     chains = read_chains(options.chains)
     if sorted(chains) != list(range(CHAIN_COUNT)):
         raise CheckError(f"chain file: chains {sorted(chains)}, not 0 to {CHAIN_COUNT - 1}")
+    flops = [name for name, (cell, _) in netlist.instances.items() if views[cell].ff]
+    spares, others = spare_flops(netlist, flops)
+    if spares:
+        print(f"spare flops: {len(spares)}, held in reset, off the chains")
+        flops = [name for name in flops if name not in spares]
     listed = set()
     for chain, links in sorted(chains.items()):
         links.sort()
         if [order for order, _, _ in links] != list(range(len(links))):
             raise CheckError(f"chain file: chain {chain} is not numbered 0 to {len(links) - 1}")
         for _, name, _ in links:
+            if name in spares:
+                raise CheckError(f"chain file: {name} on chain {chain} is a spare flop held in reset, which cannot shift")
             if name not in netlist.instances or not views[netlist.instances[name][0]].ff:
                 raise CheckError(f"chain file: {name} on chain {chain} is no flop of the netlist")
             if name in listed:
                 raise CheckError(f"chain file: {name} is listed twice")
             listed.add(name)
-    flops = [name for name, (cell, _) in netlist.instances.items() if views[cell].ff]
     missing = [name for name in flops if name not in listed]
     if missing:
-        raise CheckError(f"{len(missing)} flops of the netlist are on no chain, such as {missing[0]}")
+        example = ([name for name in missing if name in others] or missing)[0]
+        reason = f", which is no spare flop: {others[example]}" if example in others else ""
+        raise CheckError(f"{len(missing)} flops of the netlist are on no chain, such as {example}{reason}")
+    return views, netlist, chains, flops
+
+
+def run(options, liberty, macro_liberty, out):
+    os.makedirs(out, exist_ok=True)
+    for stale in ("sim.log", "trace.txt"):
+        if os.path.exists(os.path.join(out, stale)):
+            os.remove(os.path.join(out, stale))
+
+    failures = []
+    views, netlist, chains, flops = read_inputs(options, liberty, macro_liberty)
     lengths = {chain: len(links) for chain, links in chains.items()}
     longest = max(lengths.values())
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare clusters for a final layout: where each goes, the free sites of each cell, and each flop's clock and chain."""
+"""Spare clusters for a final layout: where each goes, the free sites of each cell, and each flop's clock leaf."""
 
 import argparse
 import bisect
@@ -32,6 +32,15 @@ LEAF_LOAD = 29.0
 WIRE_CAP = 0.145
 LEAF_SETUP = 0.65
 LEAF_HOLD = 0.12
+
+# A cluster's flop takes a leaf whose gate is within NEAR_LEAF of the
+# cluster's centre, or else the nearest leaf with a site within FLOP_REACH of
+# its gate and CENTRE_REACH of the centre
+NEAR_LEAF = 20.0
+CENTRE_REACH = 79.0
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+PASSING = re.compile(r"^sg13g2_(buf_|dlygate)")
+RUN_REGISTER = "u_lite.ctrl[0]"
 
 # Scan: groups within their shares after the spares, chains within a spread,
 # scan enable nets within the fanout limit
@@ -141,6 +150,7 @@ class Sites:
         self.layout = layout
         self.site = None
         self.fills = {}
+        self.taken = {}
         for name, (master, x, y, orient) in layout.cells.items():
             if FILL.match(master):
                 width = round(sizes[master][0] * layout.units)
@@ -196,11 +206,16 @@ class Sites:
             x, fill_width, name = fill
             if x < left + width and x + fill_width > left:
                 removed.append(name)
+                self.taken[name] = fill
             else:
                 kept.append(fill)
         self.fills[y] = kept
         self.runs[y] = self.make_runs(y)
         return removed
+
+    def give_back(self, y, names):
+        self.fills[y] = sorted(self.fills[y] + [self.taken.pop(name) for name in names])
+        self.runs[y] = self.make_runs(y)
 
 
 def read_leaves(path):
@@ -481,33 +496,117 @@ def main():
         add_cluster(sum(cell[0] * cell[2] for cell in group) / area,
                     sum(cell[1] * cell[2] for cell in group) / area, "reach", 0.0)
 
+    # Flops. The clusters and their gates stand where the chained plan put
+    # them; its flops give their sites back, and each cluster then takes a leaf
+    # of its own with a free slot, one that stays enabled while RUN is set
+    # where there is a choice, and a far leaf only where no leaf is near.
+    for cluster in clusters:
+        if cluster["flop"]:
+            name, master, row_y, left, fills = cluster["cells"].pop(0)
+            sites.give_back(row_y, fills)
+            cluster["flop"] = None
+        points = [(left / units + sizes[master][0] / 2, row_y / units + sites.height / units / 2)
+                  for name, master, row_y, left, fills in cluster["cells"]]
+        cluster["centre"] = (sum(point[0] for point in points) / len(points),
+                             sum(point[1] for point in points) / len(points))
+
+    drivers = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            if pin in OUTPUTS:
+                drivers[net] = inst
+    pin_net = {pin: net for net, pins in layout.nets.items() for pin in pins}
+
+    def enable_of(gate):
+        net = pin_net.get((gate, "GATE"))
+        seen = 0
+        while net in drivers and seen < 64:
+            source = drivers[net]
+            if not PASSING.match(layout.cells[source][0]):
+                return "RUN" if source.startswith(RUN_REGISTER) else source
+            net = pin_net.get((source, "A"))
+            seen += 1
+        return "-"
+
+    free = {}
+    for gate, leaf in leaves.items():
+        if leaf["loads"] + 1 > LEAF_SIZE or leaf["setup"] < LEAF_SETUP or leaf["hold"] < LEAF_HOLD:
+            continue
+        if leaf["first"] not in groups or leaf_load(leaf, leaf["x"], leaf["y"]) > LEAF_LOAD:
+            continue
+        free[gate] = leaf
+    enables = {gate: enable_of(gate) for gate in free}
+    used_leaves = set()
+
+    def take_leaf(cluster, gate, reach):
+        leaf = free[gate]
+        cx, cy = cluster["centre"]
+        for pull in (0.0, FLOP_REACH / 2):
+            distance = abs(cx - leaf["x"]) + abs(cy - leaf["y"])
+            tx = leaf["x"] + (cx - leaf["x"]) * min(1.0, pull / distance) if distance else leaf["x"]
+            ty = leaf["y"] + (cy - leaf["y"]) * min(1.0, pull / distance) if distance else leaf["y"]
+            row_y, left, width = place(FLOP, tx, ty)
+            fx = (left + width / 2) / units
+            fy = (row_y + sites.height / 2) / units
+            to_gate = abs(fx - leaf["x"]) + abs(fy - leaf["y"])
+            to_centre = abs(fx - cx) + abs(fy - cy)
+            if to_gate > FLOP_REACH or to_centre > CENTRE_REACH or leaf_load(leaf, fx, fy) > LEAF_LOAD:
+                continue
+            fills = sites.take(row_y, left, width)
+            name = f"{cluster['prefix']}_sdfrbpq_1_{cluster['index']}"
+            used_leaves.add(gate)
+            cluster["flop"] = {"name": name, "gate": gate, "enable": enables[gate], "reach": reach,
+                               "load": leaf_load(leaf, fx, fy), "to_gate": to_gate, "to_centre": to_centre}
+            cluster["cells"].append((name, FLOP, row_y, left, fills))
+            return True
+        return False
+
+    for cluster in clusters:
+        cx, cy = cluster["centre"]
+        near = [(enables[gate] != "RUN", abs(leaf["x"] - cx) + abs(leaf["y"] - cy), gate)
+                for gate, leaf in free.items() if abs(leaf["x"] - cx) + abs(leaf["y"] - cy) <= NEAR_LEAF]
+        for choice in sorted(near):
+            if choice[2] not in used_leaves and take_leaf(cluster, choice[2], "near"):
+                break
+    for cluster in clusters:
+        if cluster["flop"]:
+            continue
+        cx, cy = cluster["centre"]
+        far = sorted((abs(leaf["x"] - cx) + abs(leaf["y"] - cy), gate) for gate, leaf in free.items()
+                     if gate not in used_leaves and abs(leaf["x"] - cx) + abs(leaf["y"] - cy) <= CENTRE_REACH + FLOP_REACH)
+        for distance, gate in far:
+            if take_leaf(cluster, gate, "far"):
+                break
+
     # Plan
     flops = [cluster["flop"] for cluster in clusters if cluster["flop"]]
+    far_flops = sum(1 for flop in flops if flop["reach"] == "far")
+    run_flops = sum(1 for flop in flops if flop["enable"] == "RUN")
     spare_cells = sum(len(cluster["cells"]) for cluster in clusters)
     area = sum(sizes[master][0] * sizes[master][1] for cluster in clusters
                for name, master, row_y, left, fills in cluster["cells"])
-    total = sum(group_count.values())
     print(f"# generated by scripts/spare_plan.py from {os.path.basename(args.def_file)}, "
           f"{os.path.basename(args.leaves)} and {os.path.basename(args.chains)}")
     print(f"# clusters {len(clusters)} (square {square_clusters}, reach {len(clusters) - square_clusters}), "
-          f"flops {len(flops)}, cells {spare_cells}, area {area:.1f} um2")
-    print("# groups " + " ".join(f"{group} {group_count[group]} {100.0 * group_count[group] / total:.1f}%"
-                                  for group in sorted(group_count)))
-    print(f"# chains {min(lengths.values())} to {max(lengths.values())} flops")
-    print("# cluster prefix index x_um y_um kind cover")
+          f"flops {len(flops)} (near {len(flops) - far_flops}, far {far_flops}, on RUN {run_flops}), "
+          f"clusters without a flop {len(clusters) - len(flops)}")
+    print(f"# cells {spare_cells}, area {area:.1f} um2, new nets {len(clusters) + len(flops)} "
+          f"({len(clusters)} tie-low, {len(flops)} leaf loads)")
+    print(f"# leaves {len(leaves)}, with a free slot {len(free)} "
+          f"(on RUN {sum(1 for gate in free if enables[gate] == 'RUN')}), taken {len(flops)}")
+    print("# cluster prefix index x_um y_um kind cover centre_x_um centre_y_um")
     print("# cell name master x y orient fillers... (database units)")
-    print("# flop name gate scan_enable_of before after chain group leaf_fF")
+    print("# flop name gate enable reach leaf_fF to_gate_um to_centre_um")
     for cluster in clusters:
         print(f"cluster {cluster['prefix']} {cluster['index']} {cluster['x']:.3f} {cluster['y']:.3f} "
-              f"{cluster['kind']} {cluster['cover']:.3f}")
+              f"{cluster['kind']} {cluster['cover']:.3f} {cluster['centre'][0]:.3f} {cluster['centre'][1]:.3f}")
         for name, master, row_y, left, fills in cluster["cells"]:
             orient = layout.rows[row_y][3]
             print(f"cell {name} {master} {left} {row_y} {orient} {' '.join(fills)}")
         flop = cluster["flop"]
         if flop:
-            print(f"flop {flop['name']} {flop['gate']} {flop['enable']} {flop['before']} {flop['after']} "
-                  f"{flop['chain']} {flop['group']} {flop['load']:.2f}")
-
+            print(f"flop {flop['name']} {flop['gate']} {flop['enable']} {flop['reach']} {flop['load']:.2f} "
+                  f"{flop['to_gate']:.1f} {flop['to_centre']:.1f}")
 
 if __name__ == "__main__":
     main()

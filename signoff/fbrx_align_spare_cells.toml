@@ -1,4 +1,4 @@
-# fbrx_align release 1.3: spare cells on the final layout of release 1.2, whose function they keep.
+# fbrx_align release 1.4: spare cells on the final layout of release 1.2, whose function they keep.
 # The limits are the block's own. The design is release 1.2's, the patched copy of the tree that make builds.
 include = "signoff/fbrx_align.limits.toml"
 name = "fbrx_align_spare_cells$variant"
@@ -135,18 +135,18 @@ reason = "the scan flops, the chains and the scan_out gates are added in the lay
 extra_rules = false
 
 # The spare stage keeps release 1.2's layout and logic: no cell moves or goes, and the ports, pins,
-# outline and clock tree stay. Hold pads on the new scan hops are buffers, which the logic item allows.
-# Fillers of release 1.2 under the new cells are taken out and the sites left over filled again; the
-# check does not count fill, and the stage fails if any other cell of release 1.2 is gone or moved.
+# outline, chains and clock tree stay. Fillers of release 1.2 under the new cells are taken out and the
+# sites left over filled again; the check does not count fill, and the stage fails if any other cell of
+# release 1.2 is gone or moved.
 [frozen]
 start = "$build/pnr/capture_length/fbrx_align.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_x*"]
-reason = "the spare cells: gates and ties that drive no functional net, and spare flops that are new clock sinks on gated-clock leaves within eight flops and 30 fF, read only by the next flop's scan data"
+reason = "the spare cells: gates and ties that drive nothing, and spare flops held in reset with their data, scan and reset pins on a tie-low and their outputs unread, each a new clock sink on a gated-clock leaf within eight flops and 30 fF"
 
-# Targets of the spare stage: no cell of release 1.2 moves or goes, the cells and nets stay within the
-# estimate (1,487 spares and up to 166 hold pads, one for each new scan hop; about 750 nets: 523 tie, scan
-# hop, clock leaf and scan-enable nets, 2 for each pad and the neighbours that the router moves), and no
+# Targets of the spare stage: no cell of release 1.2 moves or goes, the cells stay within the estimate
+# (1,506 spares: 1,404 gates and ties in 108 clusters and 102 flops), the rerouted nets within twice the
+# estimate (about 500: 108 tie-low nets, 102 leaf nets and the neighbours that the router moves), and no
 # mode loses more than 0.010 ns of setup at the slow corner or of hold at the fast corner against release
 # 1.2 (run 16).
 [[goal]]
@@ -159,11 +159,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1653
+max = 1506
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1000
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"

@@ -3,7 +3,7 @@
 #
 #   tests/faults/spares/run.sh FINAL.def
 #
-# The copies are written to a temporary folder (under TMPDIR), about 95 MB each.
+# The four copies are written to a temporary folder (under TMPDIR), about 95 MB each.
 
 set -uo pipefail
 
@@ -43,8 +43,9 @@ import collections
 import sys
 
 sys.path.insert(0, sys.argv[1])
-from check_spares import (CLUSTER, CONNECTION, FLOP, FLOP_REACH, GATE_REACH, PLACEMENT, TIE_HIGH, TIE_LOW,  # noqa: E402
-                          clock_gate_of, default_lefs, group_clusters, read_def, read_lefs, spare_kind)
+from check_spares import (CENTRE_REACH, CLUSTER, CONNECTION, FLOP, FLOP_REACH, GATE_REACH, PLACEMENT,  # noqa: E402
+                          TIE_HIGH, TIE_LOW, clock_gate_of, default_lefs, group_clusters, output_net, read_def,
+                          read_lefs, spare_kind)
 
 source, work = sys.argv[2], sys.argv[3]
 cells = read_lefs(default_lefs())
@@ -108,8 +109,58 @@ if not moved:
     print("no spare flop on a clock gate to move")
     sys.exit(1)
 
+# The gates and ties of a cluster moved 100 um in x away from its flop, so the flop is left beyond
+# the centre reach. The cluster is one that no functional cell needs alone, so the reach holds.
+shifted = {}
+for key in sorted(clusters, key=lambda key: clusters[key].label):
+    cluster = clusters[key]
+    if cluster.flop is None or key in alone:
+        continue
+    flop_x, _ = layout.centre(cluster.flop, cells)
+    centre_x, centre_y = cluster.centre(layout, cells)
+    step = 100.0 if centre_x >= flop_x else -100.0
+    members = [name for name in cluster.members if name != cluster.flop]
+    if all(0 <= layout.components[name][1] + step <= layout.die[2] - cells[layout.components[name][0]].width
+           for name in members):
+        shifted = {name: (round((layout.components[name][1] + step) * layout.units),
+                          round(layout.components[name][2] * layout.units)) for name in members}
+        flop_y = layout.centre(cluster.flop, cells)[1]
+        distance = abs(centre_x + step - flop_x) + abs(centre_y - flop_y)
+        with open(f"{work}/cluster_apart.what", "w") as note:
+            note.write(f"the {len(members)} gates and ties of cluster {cluster.label} moved {abs(step):g} um "
+                       f"from {cluster.flop}, now {distance:.2f} um from their centre (over {CENTRE_REACH:g} um)\n")
+        break
+if not shifted:
+    print("no cluster with a flop that can move 100 um")
+    sys.exit(1)
 
-def copy(target, removed, cut_nets, moved):
+# A spare flop's reset taken from its cluster's tielo net onto its tiehi. A tiehi with no net, as in
+# release 1.4, is given one.
+rewired = {}
+added = []
+for cluster in sorted(clusters.values(), key=lambda cluster: cluster.label):
+    if cluster.flop is None or cluster.tie_high is None or cluster.low_net is None:
+        continue
+    high_net = output_net(layout, cells, cluster.tie_high)
+    rewired[cluster.low_net] = ({(cluster.flop, "RESET_B")}, [])
+    if high_net is None:
+        high_net = f"{cluster.tie_high}_net"
+        added.append(f"    - {high_net} ( {cluster.tie_high} L_HI ) ( {cluster.flop} RESET_B ) + USE SIGNAL ;\n")
+    else:
+        rewired[high_net] = (set(), [(cluster.flop, "RESET_B")])
+    with open(f"{work}/reset_on_tiehi.what", "w") as note:
+        note.write(f"{cluster.flop}/RESET_B moved from the tielo net {cluster.low_net} "
+                   f"onto the tiehi net {high_net}\n")
+    with open(f"{work}/reset_on_tiehi.detail", "w") as note:
+        note.write(f"{cluster.flop}/RESET_B is on {high_net}, not on the tielo net {cluster.low_net}\n")
+    break
+if not rewired:
+    print("no cluster with a flop and a tiehi")
+    sys.exit(1)
+
+
+def copy(target, removed, cut_nets, moved, rewired=None, added=()):
+    rewired = rewired or {}
     with open(source) as original, open(target, "w") as out:
         section = None
         pending = []
@@ -121,7 +172,8 @@ def copy(target, removed, cut_nets, moved):
                 section = "components"
                 continue
             if line.startswith("NETS "):
-                out.write(f"NETS {int(line.split()[1]) - len(cut_nets)} ;\n")
+                out.write(f"NETS {int(line.split()[1]) - len(cut_nets) + len(added)} ;\n")
+                out.writelines(added)
                 section = "nets"
                 continue
             if line.startswith("END COMPONENTS") or line.startswith("END NETS"):
@@ -148,9 +200,15 @@ def copy(target, removed, cut_nets, moved):
                 if net in cut_nets:
                     continue
                 if head:
+                    dropped, extra = rewired.get(net, (set(), []))
+                    if text.startswith("- ") and extra:
+                        name = text.split()[1]
+                        line = line.replace(f"- {name} ", f"- {name} " + "".join(
+                            f"( {instance} {pin} ) " for instance, pin in extra), 1)
                     connections, plus, rest = line.partition("+")
                     connections = CONNECTION.sub(
-                        lambda match: "" if match.group(1).replace("\\", "") in removed else match.group(0),
+                        lambda match: "" if match.group(1).replace("\\", "") in removed
+                        or (match.group(1).replace("\\", ""), match.group(2)) in dropped else match.group(0),
                         connections)
                     line = connections + plus + rest
                     if plus or line.rstrip().endswith(";"):
@@ -160,6 +218,8 @@ def copy(target, removed, cut_nets, moved):
 
 copy(f"{work}/cluster_removed.def", removed, cut_nets, {})
 copy(f"{work}/flop_moved.def", set(), set(), moved)
+copy(f"{work}/cluster_apart.def", set(), set(), shifted)
+copy(f"{work}/reset_on_tiehi.def", set(), set(), {}, rewired, added)
 EOF
 if [ $? -ne 0 ]; then
     cat "$work/copies.txt"
@@ -167,14 +227,19 @@ if [ $? -ne 0 ]; then
     exit 1
 fi
 
-# name, what the FAIL line must give as its reason
+# name, what the FAIL line must give as its reason. A .detail file holds a line that the report must
+# list as well.
 for fault in "cluster_removed|functional cells farther than 160 um from every spare gate" \
-    "flop_moved|spare flops farther than 20 um from their clock gate"; do
+    "flop_moved|spare flops farther than 20 um from their clock gate" \
+    "cluster_apart|spare flops farther than 80 um from their cluster's centre" \
+    "reset_on_tiehi|clusters incomplete or wired wrongly"; do
     name=${fault%%|*}
     reason=${fault#*|}
     check "$work/$name.def" "$work/$name.txt"
     status=$?
-    if [ $status -eq 1 ] && grep '^FAIL spares ' "$work/$name.txt" | grep -qF "$reason"; then
+    detail=$(cat "$work/$name.detail" 2>/dev/null)
+    if [ $status -eq 1 ] && grep '^FAIL spares ' "$work/$name.txt" | grep -qF "$reason" \
+        && grep -qF "$detail" "$work/$name.txt"; then
         passed=$((passed + 1))
         echo "PASS check_spares caught: $(cat "$work/$name.what")"
         echo "    $(grep '^FAIL spares ' "$work/$name.txt")"
