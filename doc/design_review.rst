@@ -303,8 +303,14 @@ release 1.2's final design with its own sign-off.
      - Each spare flop joins the nearest gated-clock leaf that stays within eight flops and 30 fF, with RESET_B on
        the cluster's tie-high and D on its tie-low, and its SCD and SCE join a chain section of its leaf's group.
        Hold is repaired on the new scan hops. The scan, clock and power budgets are restated with the spare flops.
+       Release 1.4 keeps the clocked leaf and replaces the chain splice and the tied-high reset. The splice gave
+       80 design flops their scan data from a spare flop, which the frozen check's logic item reports as a real
+       change of the chain order that release 1.2's scan patterns assume. With RESET_B tied high nothing gave the
+       spare flops a known value after reset, so the equivalence checker could not prove them (row 24). A spare
+       flop of release 1.4 is held in reset by the tie-low and is on no chain.
      - Sign-off's constrained, clocks and slack checks, the scan check, the shift simulation and the hand-off on
-       release 1.3's layout (run 17).
+       release 1.3's layout (run 17). The same checks on release 1.4's layout, in release 1.4's release run
+       (run 18).
    * - 20
      - A leaf at 24.7 fF whose gate is 100 um from a spare flop reaches 24.7 + 14.5 + 2.75 = 41.9 fF with it,
        above the 30 fF that keeps the clock slew within 150 ps. A flop left unclocked could therefore be clocked
@@ -341,11 +347,79 @@ release 1.2's final design with its own sign-off.
      - The final netlist is paired with the synthesized netlist of the same RTL, which is itself proved against
        the RTL, with cloned gates allowed and the clock gates read as enables.
      - The equivalence record of the tools notes and the runs table (runs 17a to 17e). Releases 1.1 and 1.2 are
-       proved. Release 1.3 is not, because the checker refuses the spare flops (see below).
+       proved. Release 1.3 is not, because the checker refuses the spare flops (see below). Release 1.4 is
+       taken up in row 24.
 
-Rows 19 to 22 are closed on release 1.3 (run 17g). Every spare flop is clocked by a gated-clock leaf within 17 um
-and sits in a chain section of its leaf's group, and sign-off's constrained, clocks and slack checks, the scan
-check, the shift simulation and the hand-off pass on its layout. The spare check finds every functional cell within
-148 um of a spare gate. The frozen check's figures stay within the goals set from the estimate (1,472 cells added
-against 1,653, 818 nets against 1,500). Row 23 is closed for releases 1.1 and 1.2, whose final netlists the
-equivalence checker now proves, and open for release 1.3, whose spare flops it refuses (``signoff/pending``).
+Rows 19 to 22 were closed on release 1.3 (run 17g). Every spare flop was clocked by a gated-clock leaf within
+17 um and sat in a chain section of its leaf's group, and sign-off's constrained, clocks and slack checks, the scan
+check, the shift simulation and the hand-off passed on its layout. The spare check found every functional cell
+within 148 um of a spare gate. The frozen check's figures stayed within the goals set from the estimate (1,472
+cells added against 1,653, 818 nets against 1,500). Row 23 is closed for releases 1.1 and 1.2, whose final
+netlists the equivalence checker now proves.
+
+Release 1.3 was not signed off. The frozen check's logic item failed on the chain splices of row 19, and the
+equivalence checker refused the spare flops of its final netlist (``signoff/pending``). Release 1.4 replaces it,
+and the review of its plan follows.
+
+
+Release 1.4 plan
+================
+
+The release 1.4 plan (*fbrx_align specification*, Release 1.4: spare flops held in reset) was read against
+release 1.3's layout and records, the equivalence checker's answers on netlists with spare flops (runs 17d and
+17f), the project's scan scripts and the steps of a metal-only fix in the integration notes. The review found four
+more faults, rows 24 to 27, and the specification contains their fixes. Release 1.4's release run will be run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The equivalence checker refuses unread spare registers unless their resets are named (run 17d). A named
+       reset must be a plain control, which comes from one input or a synchronizer, and a RESET_B on a tie-low is
+       neither, so every spare flop is refused. Run 17f also showed the leaf copies of the clock gates that clock
+       spare flops losing their partners (173 gates), and these gates clock design flops too.
+     - high
+     - The paired job of releases 1.1 and 1.2 runs unchanged on a copy of the final netlist with the
+       ``spare_x*`` cells taken out (``scripts/strip_spares.py``). A structural step ahead of it fails if a spare
+       cell drives any pin outside the spare cells.
+     - The equivalence target (``make spare-equiv``) on release 1.4, with two planted faults: a spare gate's
+       output wired to a functional pin in place of its driver must fail the structural step, and a wrong gate
+       must fail the proof. Release 1.4's release run (run 18).
+   * - 25
+     - A fix that moves a spare flop's D and RESET_B but leaves it off the chains fails the scan check
+       (``scripts/check_scan.py``, "flops are on no chain"), the shift simulation and the hand-off's chain count.
+       Spliced next to an arbitrary flop, the new hop can miss the shift-hold goal (release 1.3's hops measured
+       down to 0.065 ns before pads, against 0.0925 ns), and a metal-only fix cannot add a delay cell.
+     - medium
+     - The plan states that such a fix splices the flop into the chain next to a flop on its own leaf, pads a
+       short hop with the cluster's ``buf_4`` or ``inv_2`` pair, and changes the chip's test patterns.
+     - The steps of a metal-only fix in the integration notes (Spare cells). No run in release 1.4, which makes
+       no fix.
+   * - 26
+     - A spare flop sits on the leaf nearest to it, and a leaf such as the register file's opens only on bus
+       writes. A fix that needs a register loading in every cycle cannot use that flop, and moving its CLK is a
+       clock wire, which reaches only about 18 um from a free gate (row 20).
+     - low
+     - The plan drops the claim that a later change needs no clock wire. The spare list gives each flop's gate
+       enable, and where several leaves qualify, the one enabled throughout functional operation is preferred.
+     - The spare list (``spare_cells.txt``) in the hand-off of release 1.4's release run (run 18).
+   * - 27
+     - One more sink on an ``sg13g2_slgcp_1`` leaf adds about 5.8 fF, about 24 ps at the slow corner and 10 ps at
+       the fast one, and the goals leave about 10 ps (functional setup +0.542 ns against +0.532 ns, hold +0.087 ns
+       against +0.077 ns). Release 1.3 was safe because its plan took only leaves with at least 0.65 ns of setup
+       and 0.12 ns of hold. The first release 1.4 plan asked of a leaf only eight flops and 30 fF, and with no
+       repair stage a far flop on a tight leaf fails the goals.
+     - low
+     - A free slot includes the slack filter, and a cluster without a flop is one with no leaf in reach that
+       passes it.
+     - The goals check of the spare configuration, and the plan script's leaf table in the record of release
+       1.4's release run (run 18).
+
+Rows 24, 26 and 27 are to be closed on release 1.4's release run (run 18), which has not been made yet. Row 25 is
+covered by the integration notes alone, because release 1.4 makes no metal-only fix and no run exercises one.

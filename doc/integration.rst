@@ -102,12 +102,12 @@ BIST inputs are tied off inside the block, so the chip has no memory test access
 
 The tester must follow the protocol of the specification (Modes and scan test protocol). ``test_mode`` changes only
 while ``clk`` and ``s_axil_aclk`` are low, and ``clk`` is held low for one full period (20 ns) before and after
-every change of ``scan_en``. Shift runs at up to 50 MHz. The 12 chains hold 373 to 384 flops in release 1.3 (run 17g), where each of the
-83 spare flops sits in a section of its own clock's group, 371 to 375 in release 1.2 (run 16), where the ECO put
-its three new G2 flops into chain 10 and its three new G0 flops into chain 3, and 371 or 372 in release 1.1
-(run 02). Each chain has its own ``scan_in`` and ``scan_out`` port. Every chain ends on a flop of the shift group G0, whose clock
-has no stagger step, so ``scan_out`` follows the tester's edge at ``clk`` by the insertion delay and a clock to
-output. ``scan_out`` is low outside test mode.
+every change of ``scan_en``. Shift runs at up to 50 MHz. The 12 chains hold 371 to 375 flops in release 1.2
+(run 16), where the ECO put its three new G2 flops into chain 10 and its three new G0 flops into chain 3, and 371
+or 372 in release 1.1 (run 02). Release 1.4 keeps release 1.2's chains, because its spare flops are on none (Spare
+cells). Each chain has its own ``scan_in`` and ``scan_out`` port. Every chain ends on a flop of the shift group G0,
+whose clock has no stagger step, so ``scan_out`` follows the tester's edge at ``clk`` by the insertion delay and a
+clock to output. ``scan_out`` is low outside test mode.
 
 Scan chain file
 ---------------
@@ -140,11 +140,12 @@ For example, chain 8 held 372 flops in release 1.1 and runs from G2 through G1 i
 Instance names are written without the Verilog escape, so ``\u_capture.armed$_DFFE_PP0P_`` in the netlist
 reads ``u_capture.armed$_DFFE_PP0P_`` in the chain file. A bit shifted in at ``scan_in`` reaches position *k*
 after *k* + 1 rising edges of ``clk``. The flop at the last position drives ``scan_out`` through an AND gate
-with ``test_mode``, so its bit is at ``scan_out`` without a further edge. Every scan flop of the netlist is on
-one chain, and no chain runs from an earlier group into a later one. The scan shift simulation of the final
-netlist loads and unloads every chain, and the shares of flops that switch on each shift edge are 34.1%, 33.7%
-and 32.2%, of 4,458 flops in release 1.1 (run 14) and of 4,464 in release 1.2 (run 16), and 34.2%, 33.5% and
-32.2% of 4,547 in release 1.3 (run 17g).
+with ``test_mode``, so its bit is at ``scan_out`` without a further edge. Every design flop of the netlist is on
+one chain, the spare flops are on none, and no chain runs from an earlier group into a later one. The scan shift
+simulation of the final netlist loads and unloads every chain, and the shares of flops that switch on each shift
+edge are 34.1%, 33.7% and 32.2%, of 4,458 flops in release 1.1 (run 14) and of 4,464 in release 1.2 (run 16).
+Release 1.4 has release 1.2's design flops and chains, and the simulation leaves its spare flops out of the
+shares.
 
 
 Port budgets
@@ -242,49 +243,84 @@ At 1.25 times the functional power the block uses 0.83% of the 2% limit, which l
 Spare cells
 ===========
 
-Release 1.3 carries spare cells for a later metal-only fix. There are 108 clusters, one in every 160 um square
+Release 1.4 carries spare cells for a later metal-only fix. There are 108 clusters, one in every 160 um square
 that holds logic and more in the channels between the SRAMs, so that every functional cell lies within 160 um
 (Manhattan, cell centre) of a spare gate. A cluster holds one ``sg13g2_mux2_1``, two ``sg13g2_nand2_1``, two
 ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one ``sg13g2_xor2_1``, two ``sg13g2_inv_2``,
-one ``sg13g2_buf_4``, one ``sg13g2_tielo`` and one ``sg13g2_tiehi``, and 83 clusters also hold one scan flop
-``sg13g2_sdfrbpq_1``. ``spare_cells.txt`` of the hand-off lists every spare with its place, and each flop with its
-clock gate, group, chain and position.
+one ``sg13g2_buf_4``, one ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Most clusters also hold one scan flop
+``sg13g2_sdfrbpq_1``, 102 of the 108 in the plan. The release notes give the built count.
 
-Every gate input and each flop's D are on the cluster's tie-low, the outputs are open, and each flop's RESET_B is on
-the tie-high. The flops are working scan flops: each is clocked by a gated-clock leaf whose gate lies within 20 um,
-and sits in a chain between two flops of its leaf's group, so the chain file counts it. A fix that uses a spare
-flop moves its D, and its CLK if it needs another clock, and takes its Q to the logic; the chain stays as it is.
+Every gate input is on the cluster's tie-low and every gate output is open. A spare flop is held in reset. Its D,
+SCD, SCE and RESET_B are on the cluster's tie-low and its Q is open, so its output is 0 at all times. Its CLK is on
+a gated-clock leaf whose gate lies within 20 um of it, so the timer sees an ordinary clocked register. Most flops
+sit in their cluster. Where no suitable leaf was near, the flop stands apart, within 80 um of the cluster's
+centre. The tie-high drives nothing and is kept as a spare tie.
+
+A spare flop is on no chain, so it is not tested by scan until a fix uses it. The chain file, the chain lengths and
+the shift shares count design flops only. The project's scan scripts accept a flop off the chains only if it is
+named ``spare_x*``, its Q drives nothing and its D, SCD, SCE and RESET_B are on a tie-low of its own cluster.
+
+A spare flop loads only while its leaf's gate is open. Gates enabled by RUN (``CTRL[0]``) are open throughout
+functional operation, and the plan prefers them, but some leaves open only on a rare event. The register file's
+leaf, for example, opens only on bus writes. A fix that needs another enable must use another flop, because moving
+CLK to another leaf is a clock wire that the 30 fF slot allows only within about 18 um of that leaf's gate.
+``spare_cells.txt`` of the hand-off lists every spare with its cell, place and cluster, and gives for each flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Contents
+   * - place
+     - the flop's location, and whether it sits in its cluster or apart from it
+   * - clock gate
+     - the ``sg13g2_slgcp_1`` of the flop's leaf
+   * - enable
+     - the gate's enable, given as RUN or as the register or gate that drives it
+   * - ties
+     - the cluster's tie-low, which holds D, SCD, SCE and RESET_B, and its spare tie-high
 
 The spares must stay in the chip's netlist. A chip flow that reads ``fbrx_align.v``, for flat timing, LVS or a
 netlist of its own, must keep every cell named ``spare_x*`` (set_dont_touch, and no removal of cells without loads
 or of constant logic). The block itself is placed as a hard macro, so the layout keeps them in any case.
 
-A metal-only fix on this database goes as release 1.2's ECO and release 1.3's spare stage went:
+A metal-only fix on this database goes as release 1.2's ECO went:
 
-1. Start from release 1.3's final database and lock every placed cell.
-2. Disconnect the pins that the fix changes and connect the spare pins, by odb, and list every touched net.
-3. Destroy the wires of the touched nets and route them incrementally, on Metal1 to Metal5 and their vias. A patch
+1. Start from release 1.4's final database and lock every placed cell.
+2. Disconnect the pins that the fix changes and connect the spare pins, by odb, and list every touched net. A
+   spare flop used as a register takes its D from the new logic and its Q to its loads. Its RESET_B moves to the
+   reset net of its neighbours, or to the cluster's tie-high where the register needs no reset. Pick a flop whose
+   gate enable suits the fix.
+3. Splice the flop's SCD and SCE into the chain next to a flop on its own leaf, with SCE on that flop's
+   scan-enable net, so that it is a scan flop like any other and the scan scripts hold. A neighbour on the same
+   leaf shares its clock and group, so the chain still runs only from a later group into an earlier one.
+4. Destroy the wires of the touched nets and route them incrementally, on Metal1 to Metal5 and their vias. A patch
    wire of 160 um driven by a spare ``nand2_1`` adds about 0.12 ns at the slow corner, and the cluster's
    ``buf_4`` buffers it where the path has less slack.
-4. Have sign-off extract the result, and repair hold on what the fix touched by rewiring spare ``buf_4`` and
-   ``inv_2`` pairs, since a new delay cell would be a base-layer change.
-5. Repair antennas by rerouting (a diode is a base-layer change), fill nothing anew, and write the GDS.
-6. Sign off with a frozen table that starts from release 1.3's final layout and keeps ``base_layers``, which
+5. Have sign-off extract the result, and repair hold on what the fix touched by rewiring spare ``buf_4`` and
+   ``inv_2`` pairs, since a new delay cell would be a base-layer change. A new scan hop can fall short of the
+   shift-hold goal of 0.0925 ns (release 1.3's new hops measured down to 0.065 ns before their pads), and is
+   padded the same way with the cluster's ``buf_4`` or ``inv_2`` pair.
+6. Repair antennas by rerouting (a diode is a base-layer change), fill nothing anew, and write the GDS.
+7. Sign off with a configuration of the fix's own. Its frozen table starts from release 1.4's final layout and
+   keeps ``base_layers`` in place of ``logic``, since the fix changes the logic by intent. ``base_layers``
    compares the same cells in the same places, fill included.
+8. Hand over the new chain file and generate new test patterns from it. The chain that took the flop is one flop
+   longer, so the chip's patterns change with the fix.
 
 
 Hand-off
 ========
 
-``make handoff``, which ``make signoff`` runs last, writes every view of release 1.3 into ``build/handoff`` from
+``make handoff``, which ``make signoff`` runs last, writes every view of release 1.4 into ``build/handoff`` from
 the spare stage's final layout and its sign-off run. ``make handoff-1.2`` and ``make handoff-1.1`` write release
 1.2's and release 1.1's views into ``build/handoff-1.2`` and ``build/handoff-1.1`` from their own final layouts,
-as ``make signoff`` does after each release's sign-off. Release 1.3's views differ from release 1.2's where the
-spare stage changed the layout: the GDS, the netlist and chain file, the SPEF, the models' arcs and the new spare
-list. Ports, pins and the SDC are the same. Every arc of every release 1.3 model is within the 0.021 ns tolerance,
-and the worst margin is -0.016 ns as in releases 1.1 and 1.2 (run 17g). The figures of these notes are release
-1.1's (run 14) where no other run is named. Release 1.3's clock insertion and skew are within 3 ps of them, and its
-worst register-to-register setup at the slow corner is +0.639 ns. ``MANIFEST.txt`` in that folder lists each file with its size.
+as ``make signoff`` does after each release's sign-off. Release 1.4's views differ from release 1.2's where the
+spare stage changed the layout: the GDS, the netlist, the SPEF, the models' arcs and the new spare list. Ports,
+pins, the SDC and the chains are the same. The figures of these notes are release 1.1's (run 14) where no other
+run is named, and release 1.4's own figures, the models' arc margins among them, are left to its release notes.
+``MANIFEST.txt`` in that folder lists each file with its size.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +360,7 @@ worst register-to-register setup at the slow corner is +0.639 ns. ``MANIFEST.txt
      - every port group of every timing model against the block timed flat at the same corner
    * - ``spare_cells.txt``
      - every spare cell with its cell, place, orientation and cluster, and each spare flop with its clock gate,
-       scan group, chain and position (release 1.3)
+       that gate's enable and its ties (release 1.4, see Spare cells)
 
 The timing models, ``clock_tree.txt`` and the worst paths of ``timing.txt`` use the kit's cell Liberty, revision
 0.1.4, which synthesis, the layout flow and sign-off read. The block's constraints in the functional and capture

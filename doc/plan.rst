@@ -1135,6 +1135,10 @@ The new clock sinks join clusters near their flops, and the tree must stay withi
 Release 1.3: spare cells
 ========================
 
+Release 1.3 was not signed off and is replaced by release 1.4 (Release 1.4: spare flops held in reset). Its
+plan is kept below as the record of what commit ``b23cccd`` builds, and the later section says what release 1.4
+changes.
+
 Release 1.3 adds spare cells to the final layout of release 1.2, so that a later logic fix can be made in Metal1
 and above and their vias alone. No functional cell or connection changes, so release 1.3's function is release
 1.2's. The clock tree and the scan chains gain the spare flops and nothing else. Releases 1.1
@@ -1289,10 +1293,12 @@ goals:
 
 The frozen check's logic item cannot pass as planned. Each spare flop sits between two flops of a chain, so the
 flop after it takes its scan data from the spare flop, and the item counts that as a change of its logic. It
-applies no functional-mode hold of ``scan_en`` and takes no exception for one item alone. The item stands in
-``signoff/pending`` with the reason, and ``scripts/check_spare_splice.py`` stands in for it: every cell of
-release 1.2 keeps its cell and the drivers of its inputs, through the new hold pads, apart from the scan data pins
-behind a spare flop, whose string of spare flops must begin where release 1.2's scan data came from.
+applies no functional-mode hold of ``scan_en`` and takes no exception for one item alone. In release 1.3 the
+item stood in ``signoff/pending`` with the reason, and ``scripts/check_spare_splice.py`` stood in for it: every
+cell of release 1.2 kept its cell and the drivers of its inputs, through the new hold pads, apart from the scan
+data pins behind a spare flop, whose string of spare flops had to begin where release 1.2's scan data came from.
+The item reports a real change, because release 1.2's scan patterns assume its chain order. Release 1.4 takes
+the spare flops off the chains, and the script is retired.
 
 Budgets
 -------
@@ -1306,3 +1312,202 @@ The spare flops are new sinks on leaves with a free slot, and the tree must stay
 and 0.6 ns of skew at every corner. The spare gates do not switch. The spare flops add their clock pins in
 functional mode and their shift in shift mode, under 1% of each workload, and each drop rises by under 1% of its
 value. The cell area rises by 2.5%, within the outline check.
+
+
+Release 1.4: spare flops held in reset
+======================================
+
+Release 1.3 (run 17g) placed its 108 clusters as planned and passed every check of ``make signoff`` but two, and
+both failures come from its tie scheme rather than from the tools. The frozen check's logic item fails on the 80
+design flops that take their scan data from a spare flop. Splicing a flop into a chain changes the chain order, and
+with it the test logic that release 1.2's scan patterns assume, so the item reports a real change. The equivalence
+checker refuses the spare flops because nothing gives them a known value after reset (*Design review*, rows 19 and
+24). Release 1.4 revises the spare stage and replaces release 1.3, which was never signed off.
+
+The clusters, with the names and places of their gates and ties, are release 1.3's, and the gates are tied as
+before. What changes is how the spare flop is tied, which leaves may clock it and how far from its cluster it may
+stand. Release 1.3 stays buildable from its own commit (``b23cccd``), and ``make signoff`` builds releases 1.1, 1.2 and 1.4.
+
+Ties
+----
+
+Each spare flop is a clocked register held in reset. Its pins are connected as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pin
+     - Connection
+   * - CLK
+     - a gated-clock leaf with a free slot (Clock leaves)
+   * - D, SCD, SCE, RESET_B
+     - the cluster's ``sg13g2_tielo``
+   * - Q
+     - open
+
+With RESET_B low the flop's Q is 0 at all times, so no data path starts or ends at it, and the timer sees an
+ordinary clocked register rather than the unclocked one of *Design review*, row 19. The cluster's
+``sg13g2_tiehi`` drives nothing and is left as a spare tie for a later fix. The chains, their order, the scan
+ports, the ``scan_out`` gates, the scan-enable tree and release 1.2's hold pads are unchanged. No scan hop is new,
+so the stage adds no hold pad.
+
+Clock leaves
+------------
+
+A leaf has a free slot when it stays at eight flops and 30 fF or less with the spare flop, and when its worst path
+has at least 0.65 ns of setup and 0.12 ns of hold on sign-off's extraction of release 1.2. These are release 1.3's
+rules. One more sink adds about 5.8 fF to an ``sg13g2_slgcp_1`` leaf, which clocks its flops about 24 ps later at
+the slow corner and 10 ps later at the fast one. The release's goals leave only about 10 ps below release 1.2's
+worst slack, so the slack filter keeps every leaf that takes a flop far enough from the worst paths
+(*Design review*, row 27). A leaf takes one spare flop at most.
+
+A spare flop loads only while its leaf's gate is open, which matters once a fix uses it. Where several leaves
+qualify, we prefer a gate that is enabled throughout functional operation. In this design those are the gates
+enabled by RUN (``CTRL[0]``), which keep the datapath gates open while the engine runs. A leaf such as the
+register file's opens only on bus writes.
+
+The plan script picks the leaves in two passes. The centre of a cluster is the mean of the centres of its 13 gates
+and ties.
+
+1. Each cluster takes a leaf whose gate lies within 20 um of the cluster's centre, a RUN-enabled one first and
+   then the nearest. Its flop takes free sites next to that gate. These are the near flops.
+2. Each cluster left without a leaf takes the nearest unused leaf with a free slot for a far flop. The flop stands
+   apart from its cluster, on free sites within 20 um of the leaf's gate, provided that the site is also within
+   80 um (Manhattan) of the cluster's centre. The script keeps 1 um in hand and allows 79 um.
+
+In release 1.3, 25 clusters had no leaf with a free slot within 20 um and held no flop. With the far flops the
+plan leaves 6 (Estimate). A cluster with no leaf in reach that passes the slack filter holds no flop, and the run
+record counts them.
+
+Estimate
+--------
+
+Counted by ``scripts/spare_plan.py`` from release 1.2's final layout, before the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 plan
+     - Release 1.4 plan
+   * - Clusters
+     - 108 (98 squares, 10 for reach)
+     - 108 (98 squares, 10 for reach)
+   * - Leaves surveyed
+     - not given
+     - 1,267
+   * - Leaves with a free slot
+     - not given
+     - 1,034 (608 enabled by RUN)
+   * - Spare flops
+     - 83
+     - 102 (64 near, 38 far, 57 on RUN-enabled leaves)
+   * - Clusters without a flop
+     - 25
+     - 6
+   * - Cells
+     - 1,487
+     - 1,506 (1,404 gates and ties, 102 flops)
+   * - Cell area
+     - 18,596 um2
+     - 19,802 um2 (2.7% of release 1.2's 737,626 um2)
+   * - Hold pads
+     - up to 166
+     - none
+   * - Nets routed again
+     - 523, plus neighbours and 2 for each pad
+     - about 500 (below)
+
+The new nets are one tie-low net for each cluster and one leaf net for each flop, 210 in all. The router also
+moves nets of release 1.2 around the new cells. Release 1.3 routed 818 nets again where it planned 523 and its
+pads' nets, so we allow about 290 neighbours, which gives about 500.
+
+Build
+-----
+
+The spare stage runs on release 1.2's final database, as release 1.3's did:
+
+1. The clock leaves of release 1.2 are timed on sign-off's extraction, and ``scripts/spare_plan.py`` writes the
+   plan from them and the DEF. The plan names every spare, its sites and the fillers under it, and for each flop
+   its leaf, the gate's enable, whether it is near or far, the leaf's load and the flop's distances to the gate
+   and to the cluster's centre. Its header gives the leaf table (leaves surveyed, with a free slot, taken).
+2. Every placed cell is locked. The fillers under each new cell are taken out, the new cells are placed and tied,
+   each flop's CLK joins its leaf, and the placement is checked for legality. The chain file is release 1.2's.
+3. The new and touched nets are routed incrementally on Metal2 to Metal5 with Metal1 pin access, the gaps are
+   filled again, and sign-off extracts the result.
+4. On that extraction the data and scan pins of every flop on a leaf that took a spare flop are timed in every
+   mode. The stage stops if one is under 0.093 ns of hold or 0.55 ns of setup. It does not pad, since the slack
+   filter should leave every such pin well above both floors.
+5. Antennas are repaired and the nets routed again until none is left, and the design is filled and written to
+   GDS.
+
+``make spare-layout`` then runs the sign-off command's parasitics and slack checks on the final layout and prints
+the slack table, so the stage's timing is known before the whole sign-off runs. A later base-layer revision still
+places the clusters as release 1.3's plan describes (*Design review*, row 22).
+
+Scan checks
+-----------
+
+The spare flops are a population of their own in the scan check (``scripts/check_scan.py``), the scan shift
+simulation and the hand-off's chain file. A flop counts as a spare only if its name is ``spare_x*``, its Q drives
+nothing, and its D, SCD, SCE and RESET_B are on a tie-low of its own cluster. Such a flop never shifts, so it is
+left out of the chain file, the chain lengths and the shares per edge. Any other flop off a chain fails as before,
+and so does a spare flop tied otherwise. The planted faults are a spare flop with SCE on ``scan_en``, one with
+RESET_B on the tie-high, one whose Q drives a pin, and a design flop taken off its chain.
+
+The spare check (``scripts/check_spares.py``) keeps release 1.3's 160 um from every functional cell to a spare
+gate. It also checks that each flop lies within 20 um of its leaf's gate and 80 um of its cluster's centre, and
+that its pins are tied as above. It must fail on bad copies of the layout (``make final-spares-fault``).
+``scripts/check_spare_splice.py``, which stood in for the frozen logic item in release 1.3, is retired.
+
+Equivalence
+-----------
+
+The checker's setting for unread registers needs a reset that comes from an input or a synchronizer (run 17d),
+which a tied RESET_B is not. The leaf copies of the clock gates that also clock spare flops lose their partners as
+well (run 17f). We therefore prove the design without its spares. ``scripts/strip_spares.py`` copies release
+1.4's final netlist with the ``spare_x*`` cells taken out, and the paired job that proves releases 1.1 and 1.2
+runs on that copy unchanged (``make spare-equiv``). It pairs the final netlist with the synthesized netlist of
+the same RTL, reads the clock gates as enables and allows cloned gates.
+
+Taking the spares out is sound only if nothing outside them reads a spare cell. A structural step ahead of the
+proof therefore fails if any pin outside the spare cells is driven by a spare cell. A netlist with a spare gate's
+output wired to a functional pin in place of its driver must fail that step, and a planted wrong gate must fail
+the proof.
+
+Sign-off targets
+----------------
+
+``signoff/fbrx_align_spare_cells.toml`` keeps its name and the locked limits. Its frozen table starts from
+release 1.2's final layout, keeps the ports, pins, pin order, outline, placement, clock tree and logic, and
+excepts the spare cells alone. Its goals:
+
+* No cell of release 1.2 is moved or removed (fill is not counted).
+* At most 1,506 cells are added, the spare count, and at most 1,000 nets are routed again, twice the estimate.
+* The slack goals are release 1.3's (Release 1.3: spare cells, Sign-off targets), run 16's figures less 0.010 ns
+  in every mode.
+* The clock skew is at most 0.6 ns.
+
+The frozen check counts only connected cells. In release 1.3 it counted the spares and pads less the 25 open
+tie-high cells. In release 1.4 every tie-high cell is open, so it is expected to count 1,398 (1,506 less 108).
+
+Both release 1.3 rows of ``signoff/pending`` (the frozen logic item and the equivalence of the final netlist)
+leave it when their checks pass. Release 1.4 is signed off only by ``SIGNOFF PASS`` with the release bars and a
+clean ``make signoff``.
+
+Budgets
+-------
+
+The new clock sinks are the only change in any path, and the slack filter keeps each within the goals. The tree
+gains at most 108 sinks (102 in the plan) and must stay within 3.0 ns of insertion delay and 0.6 ns of skew at
+every corner. Release 1.3's 83 sinks moved insertion and skew by 3 ps at most.
+
+The spare flops add only their clock pins, since their data and outputs never change. Each workload must rise by
+under 1% of run 16's (56.48 mW functional, 35.95 mW shift), and each drop by under 1% of its value. In release 1.3
+the functional workload rose by 0.5% with 83 clocked spare flops, and the shift workload by 1.5%, because shift
+data passed through those flops and 10 pads. Release 1.4 has no such shift path.
+
+The area and utilization are about release 1.3's and must stay within the outline check. The design flops stay at
+4,464, all on release 1.2's 12 chains, within 5% of one another, and each group holds at most 35% of them. Hold
+buffers must stay under 8% of the cell area.

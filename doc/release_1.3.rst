@@ -2,6 +2,12 @@
 fbrx_align release 1.3
 =========================
 
+Release 1.3 was not signed off. Its frozen check's logic item failed on the chain splices at the spare flops, and
+its final netlist had no equivalence proof, because the equivalence checker refuses the spare flops. Release 1.4
+replaces it (*fbrx_align specification*, Release 1.4: spare flops held in reset). These notes are kept as the
+record of release 1.3, which stays buildable from its own commit (``b23cccd``), and what they say of ``make`` and
+the hand-off holds at that commit.
+
 Release 1.3 is release 1.2 with spare cells for a later metal-only fix. 108 clusters of spare gates, 83 of them
 with a spare scan flop, sit on free sites of release 1.2's final layout, so that every functional cell lies within
 160 um of a spare gate. No cell of release 1.2 moved, and its function is unchanged. The clock
@@ -121,6 +127,9 @@ Open items
   1.2's synthesized netlist, and its setting for unread registers refuses them because nothing resets them. Sign-off's
   equiv and rtl checks pass on it. The item stands in ``signoff/pending``, and ``make signoff`` fails on it.
 * 25 clusters have no spare flop, because no leaf near them had a free slot with the slack to take one.
+* Release 1.4's plan takes up the first three items. It holds the spare flops in reset and off the chains, runs
+  the equivalence proof on the final netlist with the spare cells taken out, and lets a flop stand apart from its
+  cluster to reach a leaf.
 * The open items of release 1.2 stand: the cell count is over the plan's 31,000, the clock skew at the slow corner
   is 0.478 ns within its 0.6 ns target, the layout reads the layout flow platform's technology LEF, and a timing
   model may be up to 0.021 ns more optimistic than the block on an arc.
