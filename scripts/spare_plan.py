@@ -500,6 +500,7 @@ def main():
     # them; its flops give their sites back, and each cluster then takes a leaf
     # of its own with a free slot, one that stays enabled while RUN is set
     # where there is a choice, and a far leaf only where no leaf is near.
+    # A far flop also takes a RUN leaf in reach before a nearer other one.
     for cluster in clusters:
         if cluster["flop"]:
             name, master, row_y, left, fills = cluster["cells"].pop(0)
@@ -572,9 +573,10 @@ def main():
         if cluster["flop"]:
             continue
         cx, cy = cluster["centre"]
-        far = sorted((abs(leaf["x"] - cx) + abs(leaf["y"] - cy), gate) for gate, leaf in free.items()
+        far = sorted((enables[gate] != "RUN", abs(leaf["x"] - cx) + abs(leaf["y"] - cy), gate)
+                     for gate, leaf in free.items()
                      if gate not in used_leaves and abs(leaf["x"] - cx) + abs(leaf["y"] - cy) <= CENTRE_REACH + FLOP_REACH)
-        for distance, gate in far:
+        for other, distance, gate in far:
             if take_leaf(cluster, gate, "far"):
                 break
 
