@@ -368,7 +368,7 @@ Release 1.4 plan
 The release 1.4 plan (*fbrx_align specification*, Release 1.4: spare flops held in reset) was read against
 release 1.3's layout and records, the equivalence checker's answers on netlists with spare flops (runs 17d and
 17f), the project's scan scripts and the steps of a metal-only fix in the integration notes. The review found four
-more faults, rows 24 to 27, and the specification contains their fixes. Release 1.4's release run will be run 18.
+more faults, rows 24 to 27, and the specification contains their fixes. Run 18a found a fifth, row 28.
 
 .. list-table::
    :header-rows: 1
@@ -421,5 +421,21 @@ more faults, rows 24 to 27, and the specification contains their fixes. Release 
      - The goals check of the spare configuration, and the plan script's leaf table in the record of release
        1.4's release run (run 18).
 
-Rows 24, 26 and 27 are to be closed on release 1.4's release run (run 18), which has not been made yet. Row 25 is
-covered by the integration notes alone, because release 1.4 makes no metal-only fix and no run exercises one.
+   * - 28
+     - Found in run 18a, not in the plan. Sign-off references the port budgets to the register whose clock
+       arrives nearest the mean arrival, and uses that register's late arrival. The 102 spare flops and the later
+       edge of their leaves move the capture-mode mean at the slow corner by 1.9 ps, and the register nearest it
+       becomes one of ``u_gain``'s, whose late arrival is 10.5 ps after that of release 1.2's reference
+       (``u_capture.g_bank[6].wdata_q[55]``). Every scan-input path loses that much, and the worst (``scan_in[9]``
+       to ``u_equalizer.product_qi[1][10]``) ends 0.7 ps under the capture goal, although no path changed. Among
+       the 200 registers nearest the mean, the late arrival has a standard deviation of 4.6 ps, and registers a
+       hundredth of a picosecond apart take turns as the reference. In run 18e, five flops on other leaves gave
+       another reference and met the goal by 7.8 ps.
+     - medium
+     - None in release 1.4. The leaf rule is kept as the plan states it and the goal is not eased, so the item
+       stands open in ``signoff/pending``. A later plan could set the goals of port paths against the
+       reference's own move, or hold the mean arrival by taking early leaves first.
+     - Sign-off's goals check of the spare configuration (open), runs 18a and 18e.
+
+Rows 24, 26 and 27 are closed on release 1.4's release run (run 18d). Row 25 is covered by the integration notes
+alone, because release 1.4 makes no metal-only fix and no run exercises one. Row 28 stays open.

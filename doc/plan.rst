@@ -1496,6 +1496,10 @@ Both release 1.3 rows of ``signoff/pending`` (the frozen logic item and the equi
 leave it when their checks pass. Release 1.4 is signed off only by ``SIGNOFF PASS`` with the release bars and a
 clean ``make signoff``.
 
+The capture goal also moves with the port budgets' reference register, the one nearest the mean clock arrival,
+which any new sink can change (*Design review*, row 28). In run 18a that cost every scan-input path 10.7 ps and left
+capture setup 0.7 ps under its goal. The goal is kept and stands open in ``signoff/pending``.
+
 Budgets
 -------
 
