@@ -437,5 +437,5 @@ more faults, rows 24 to 27, and the specification contains their fixes. Run 18a 
        reference's own move, or hold the mean arrival by taking early leaves first.
      - Sign-off's goals check of the spare configuration (open), runs 18a and 18e.
 
-Rows 24, 26 and 27 are closed on release 1.4's release run (run 18d). Row 25 is covered by the integration notes
+Rows 24, 26 and 27 are closed on release 1.4's release run (run 18f). Row 25 is covered by the integration notes
 alone, because release 1.4 makes no metal-only fix and no run exercises one. Row 28 stays open.

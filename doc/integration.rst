@@ -273,13 +273,15 @@ CLK to another leaf is a clock wire that the 30 fF slot allows only within about
    * - Item
      - Contents
    * - place
-     - the flop's location, and whether it sits in its cluster or apart from it
+     - the flop's location and orientation, and the label of the cluster it belongs to; the spare check's report
+       (``make final-spares``) gives its distance to that cluster's centre
    * - clock gate
      - the ``sg13g2_slgcp_1`` of the flop's leaf
    * - enable
      - the gate's enable, given as RUN or as the register or gate that drives it
-   * - ties
-     - the cluster's tie-low, which holds D, SCD, SCE and RESET_B, and its spare tie-high
+   * - tie
+     - the cluster's tie-low, which holds D, SCD, SCE and RESET_B; the cluster's spare tie-high has a row of its
+       own, as every spare cell has
 
 The spares must stay in the chip's netlist. A chip flow that reads ``fbrx_align.v``, for flat timing, LVS or a
 netlist of its own, must keep every cell named ``spare_x*`` (set_dont_touch, and no removal of cells without loads

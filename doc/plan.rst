@@ -1372,9 +1372,10 @@ and ties.
 
 1. Each cluster takes a leaf whose gate lies within 20 um of the cluster's centre, a RUN-enabled one first and
    then the nearest. Its flop takes free sites next to that gate. These are the near flops.
-2. Each cluster left without a leaf takes the nearest unused leaf with a free slot for a far flop. The flop stands
-   apart from its cluster, on free sites within 20 um of the leaf's gate, provided that the site is also within
-   80 um (Manhattan) of the cluster's centre. The script keeps 1 um in hand and allows 79 um.
+2. Each cluster left without a leaf takes an unused leaf with a free slot for a far flop, a RUN-enabled one in
+   reach first and then the nearest. The flop stands apart from its cluster, on free sites within 20 um of the
+   leaf's gate, provided that the site is also within 80 um (Manhattan) of the cluster's centre. The script keeps
+   1 um in hand and allows 79 um.
 
 In release 1.3, 25 clusters had no leaf with a free slot within 20 um and held no flop. With the far flops the
 plan leaves 6 (Estimate). A cluster with no leaf in reach that passes the slack filter holds no flop, and the run
@@ -1402,7 +1403,7 @@ Counted by ``scripts/spare_plan.py`` from release 1.2's final layout, before the
      - 1,034 (608 enabled by RUN)
    * - Spare flops
      - 83
-     - 102 (64 near, 38 far, 57 on RUN-enabled leaves)
+     - 102 (64 near, 38 far, 58 on RUN-enabled leaves; 57 before far flops preferred RUN leaves)
    * - Clusters without a flop
      - 25
      - 6
