@@ -43,16 +43,16 @@ fbrx_align_spare_cells,bench_shift_end_ns,58740
 fbrx_align_spare_cells,bench_shift_start_ns,50620
 fbrx_align_spare_cells,bench_window_end_ns,105749
 fbrx_align_spare_cells,bench_window_start_ns,4199.7
-fbrx_align_spare_cells,cell_area_um2,756367
+fbrx_align_spare_cells,cell_area_um2,757429
 fbrx_align_spare_cells,core_area_um2,4.17125e+06
 fbrx_align_spare_cells,die_area_um2,4.35538e+06
 fbrx_align_spare_cells,excepted_endpoints,18892
 fbrx_align_spare_cells,exceptions,18
-fbrx_align_spare_cells,hold_slack_ns,0.086612
+fbrx_align_spare_cells,hold_slack_ns,0.086596
 fbrx_align_spare_cells,max_delays_ns,28.695
 fbrx_align_spare_cells,period_ns,8.695
-fbrx_align_spare_cells,power_mw,56.7709
-fbrx_align_spare_cells,setup_slack_ns,0.541831
+fbrx_align_spare_cells,power_mw,56.8511
+fbrx_align_spare_cells,setup_slack_ns,0.541898
 fbrx_align_spare_cells,synth_cells,38489
-fbrx_align_spare_cells,timed_endpoints,45264
-fbrx_align_spare_cells,wire_length_um,2.88603e+06
+fbrx_align_spare_cells,timed_endpoints,45015
+fbrx_align_spare_cells,wire_length_um,2.8795e+06
