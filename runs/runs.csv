@@ -28,3 +28,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 17e,7a9e780 (run 16's netlists and the same spare netlist),"equivalence checker, attempt 3: free registers, clock gates read as enables, against the synthesized netlist",,,,,,,,"no answer (exit 2) after 204 s (release 1.2) and 191 s (spare netlist): no relation between the registers found"
 17f,b23cccd (scripts before commit; run 16's build),"spare stage on release 1.2's final database, whole sign-off of release 1.3 without a record",+0.542,0,+0.087,0,0,756367,51141,"108 clusters, 1487 spares, 83 flops, 10 hold pads; every check passes but frozen logic (80 chain splices, listed as a tool row) and the record, which did not exist yet; cells added 1472, moved 0, removed 0, nets rerouted 818; worst cell 147.8 um from a spare gate, worst flop 16.8 um from its clock gate"
 17g,b23cccd,"release 1.3 (make signoff --record from a fresh clone: release 1.1, the ECO, the spare stage; signoff --release on release 1.3)",+0.542,0,+0.087,0,0,756367,51141,"spare stage: SIGNOFF OPEN (29 passed, frozen logic open as a tool row), --release SIGNOFF FAIL (30 passed, frozen); goals 15 of 15: cells added 1472, moved 0, removed 0, nets rerouted 818, every mode within 0.004 ns of run 16; releases 1.1 and 1.2 equal to run 16 (28 and 29 passed, lock passed afterwards); own checks pass on all three layouts; equivalence proves the final netlists of releases 1.1 and 1.2, no answer on release 1.3 (listed miss); make signoff 3 h 5 min, exit 2"
+18a,a12ccda (on a copy of run 17g's build: releases 1.1 and 1.2 as built there),"release 1.4 spare stage on release 1.2's final database, then the whole sign-off of the spare configuration without a record",+0.542,0,+0.087,0,0,757429,51150,"108 clusters, 1506 spares, 102 flops held in reset (64 near, 38 far, 57 on RUN leaves), 6 clusters without a flop; chain file equal to release 1.2's; SIGNOFF FAIL: 30 checks pass, frozen 8 of 8, goals 14 of 15: capture setup at slow 1.2656 against 1.2664, because the port budgets' reference register moved (design review, row 28); cells added 1398, nets rerouted 507; own checks and the spare, scan and strip faults pass; equivalence of the final netlist without spares proved in 6 s"
+18b,68fc3a5,"make signoff from a fresh clone, stopped during release 1.1's sign-off",,,,,,,,"stopped to take the far flops' RUN preference of 2a4c86d into the release run; no figure kept"
+18c,2a4c86d (run 18a's build),"spare stage with far flops preferring RUN leaves, then sign-off's parasitics and slack on the final layout",+0.542,0,+0.087,,,,,"one flop on another leaf (58 on RUN); slack 57 of 57; capture setup at slow 1.265649, the reference register another of the same u_gain leaf"
+18e,2a4c86d with an experimental leaf filter (not committed),"spare stage with the slack filter split by direction (setup of paths that start at the leaf, hold of paths that end there) and a pass for leaves of the worst setup endpoints, then parasitics and slack",+0.542,0,+0.087,,,,,"experiment: 101 more leaves qualify, five flops move, no cluster centre lies within 80 um of the three worst-setup leaves; capture setup at slow 1.2742 because the reference register changed again (u_capture.g_bank[6].dout[36]); not adopted, as the plan states the filter over all pins"
+18d,2a4c86d,"make signoff --record from a fresh clone (release 1.1, the ECO, the spare stage), cut off by a shutdown of the machine during the hand-offs",+0.542,0,+0.087,0,0,757429,51150,"releases 1.1 and 1.2 SIGNOFF PASS (29, 30 passed); spare configuration SIGNOFF OPEN, 29 passed, goals 14 of 15 (capture setup at slow 1.2656 against 1.2664), frozen 8 of 8; own checks and equivalence of release 1.4 passed; make signoff and its --release run did not end, and the build was lost"
+18f,dd73c89 (stage inputs equal to 2a4c86d),"release 1.4 (make signoff --record from a fresh clone: release 1.1, the ECO, the spare stage; signoff --release on release 1.4)",+0.542,0,+0.087,0,0,757429,51150,"make signoff exit 0 in 2 h 16 min: releases 1.1 and 1.2 SIGNOFF PASS (29, 30 passed, records unchanged), spare configuration SIGNOFF OPEN with --record (29 passed; goals 14 of 15: capture setup at slow 1.2656 against 1.2664, design review row 28); --release SIGNOFF FAIL (30 passed; failed: goals); frozen 8 of 8, cells added 1398, moved 0, removed 0, resized 0, nets rerouted 507; chain file equal to release 1.2's; own checks, spare, scan and strip faults pass; equivalence of the final netlist without spares proved in 3 s, planted gate refuted"
