@@ -8,85 +8,75 @@ between the two paths. Aligned pairs are written into up to eight capture SRAMs,
 read back over AXI4-Lite and streamed out on AXI4-Stream. It is one flat block in IHP SG13G2 at 115 MHz with about
 38,700 cells after synthesis, ten SRAMs and full scan in three staggered shift groups.
 
-<img src="doc/figures/layout.png" alt="routed layout of release 1.3 (run 17g)" width="480">
-<img src="doc/figures/layout_highlight.png" alt="the 108 spare clusters of release 1.3 (run 17g)" width="480">
+<img src="doc/figures/layout.png" alt="routed layout of release 1.4 (run 18f)" width="480">
+<img src="doc/figures/layout_highlight.png" alt="the 108 spare clusters and 102 spare flops of release 1.4 (run 18f)" width="480">
 
 ## Targets and results
 
-Release 1.3 is built from commit `b23cccd`. It adds 1,487 spare cells in 108 clusters to release 1.2's final
-layout, for a later metal-only fix: no cell of release 1.2 moved, and its function is unchanged.
+Release 1.4 is built from commit `dd73c89`, whose inputs to every stage equal those of `2a4c86d`. It adds 1,506
+spare cells in 108 clusters to release 1.2's final layout, for a later metal-only fix: release 1.3's spare gates
+and ties, and 102 spare flops held in reset on gated-clock leaves and off the scan chains. No cell of release 1.2
+moved, and its function, chains and scan logic are unchanged. Release 1.3 was not signed off and is replaced.
 Release 1.2 added the capture length register CAPTURE_LENGTH as a functional ECO on release 1.1's layout. Figures
-are from run 17g (`runs/r17_release_1_3.rst`): `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of that
+are from run 18f (`runs/r18_release_1_4.rst`): `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of that
 commit, which rebuilt releases 1.1 and 1.2 from the RTL to GDS with their sign-off as run 16 did, then made the
-spare stage on release 1.2's final database and ran its whole sign-off, the shift-mode power runs, the project's
-own checks, the equivalence checks and the hand-offs of all three releases, followed by `signoff run --release` on
-release 1.3's configuration on the same build. The release notes are `doc/release_1.3.rst`,
-`doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`.
+spare stage on release 1.2's final database, timed it and ran its whole sign-off, the shift-mode power runs, the
+project's own checks, the equivalence checks and the hand-offs of all three releases, followed by `signoff run
+--release` on release 1.4's configuration on the same build. The release notes are `doc/release_1.4.rst`,
+`doc/release_1.3.rst`, `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`.
 
-| target | specification | measured (run 17g, release 1.3) | status |
+| target | specification | measured (run 18f, release 1.4) | status |
 |---|---|---|---|
 | core clock, setup in every mode at the slow and fast corners, 5% OCV, 260 ps uncertainty | 115 MHz (8.695 ns) | worst setup slack +0.542 ns (func, slow) | met |
 | hold in every mode at both corners, 50 ps uncertainty | slack >= 0 | worst hold slack +0.087 ns (func, fast) | met |
-| spares: setup at slow / hold at fast, each mode, against release 1.2 (run 16) less 0.010 ns | func +0.532 / +0.077, shift +5.438 / +0.093, capture +1.266 / +0.093 ns | +0.542 / +0.087, +5.448 / +0.103, +1.273 / +0.103 ns | met |
-| spares: cells moved, removed, added, nets rerouted | 0, 0, at most 1,653, at most 1,500 (from the estimate) | 0, 0, 1,472, 818 | met |
-| spares: frozen ports, pins, pin order, outline, placement, clock tree | no change but the 83 new clock sinks | 0 changes | met |
-| spares: frozen logic | no change but the spare cells | 80 scan data pins behind spare flops differ | open (tool row, own check stands in) |
-| spares: every functional cell within 160 um of a spare gate, every spare flop within 20 um of its clock gate | as stated | 147.8 um and 16.8 um at worst | met |
+| spares: setup at slow / hold at fast, each mode, against release 1.2 (run 16) less 0.010 ns | func +0.532 / +0.077, shift +5.438 / +0.093, capture +1.2664 / +0.093 ns | +0.542 / +0.087, +5.447 / +0.103, +1.2656 / +0.103 ns | capture setup open (0.7 ps short) |
+| spares: cells moved, removed, added, nets rerouted | 0, 0, at most 1,506, at most 1,000 (from the estimate) | 0, 0, 1,398, 507 | met |
+| spares: frozen ports, pins, pin order, outline, placement, clock tree, logic | no change but the spare cells | 0 changes | met |
+| spares: every functional cell within 160 um of a spare gate, every spare flop within 20 um of its clock gate and 80 um of its cluster's centre | as stated | 147.8, 16.8 and 78.0 um at worst | met |
 | port budgets (reference 3.1, observation 4.35, pair stream 3.9, AXI4-Lite 8.7, scan 10 ns) | as stated | constrained, sdc and slack checks pass | met |
 | throughput | 1 complex sample per cycle | 1.0 sample per cycle (bench workload) | met |
-| clock insertion, functional, every corner, SRAM clock pins included | <= 3.0 ns | 2.214 ns slow, 1.419 typical, 0.942 fast | met |
-| clock skew, functional, every corner | <= 0.6 ns | 0.478 ns slow, 0.349 typical, 0.256 fast | met |
-| hold buffers | < 8% of cell area | 5.16% | met |
-| outline | about 1.6:1 at 53%, die 4.33 to 4.40 mm2 | core 2,584.32 x 1,614.06 um (1.601), 54.1%, die 4.355 mm2 | met |
-| static IR drop, functional workload | <= 1.6% | 0.665% VDD, 0.644% VSS at 56.8 mW | met |
-| static IR drop, shift workload | <= 1.6% | 0.416% VDD, 0.408% VSS at 36.5 mW | met |
-| scan | 12 chains, three groups, <= 35% per edge, lengths within 5% | 373 to 384 flops; 34.2%, 33.5%, 32.2% per edge (scan shift simulation of the final netlist) | met |
+| clock insertion, functional, every corner, SRAM clock pins included | <= 3.0 ns | 2.217 ns slow, 1.422 typical, 0.944 fast | met |
+| clock skew, functional, every corner | <= 0.6 ns | 0.482 ns slow, 0.352 typical, 0.258 fast | met |
+| hold buffers | < 8% of cell area | 5.14% | met |
+| outline | about 1.6:1 at 53%, die 4.33 to 4.40 mm2 | core 2,584.32 x 1,614.06 um (1.601), 54.2%, die 4.355 mm2 | met |
+| static IR drop, functional workload | <= 1.6% | 0.666% VDD, 0.645% VSS at 56.9 mW | met |
+| static IR drop, shift workload | <= 1.6% | 0.414% VDD, 0.404% VSS at 36.2 mW | met |
+| scan | 12 chains, three groups, <= 35% per edge, lengths within 5% | 4,464 design flops, 371 to 375 a chain; 34.1%, 33.7%, 32.2% per edge (scan shift simulation of the final netlist); 102 spare flops off the chains | met |
 | supply taps | three per rail on each of the north and south edges, TopMetal2 | 6 VDD and 6 VSS at 1/6, 1/2, 5/6 of the width | met |
 | layers | signals Metal1 to TopMetal1, supply up to TopMetal2 | routing check passes | met |
 | DRC and LVS (IHP decks, extra rules left out above 10,000 cells) | clean | DRC and LVS pass | met |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | met |
-| cells | about 31,000 (ceiling 62,000) | 38,669 after synthesis at TAPS = 2 (release 1.1's netlist), 51,141 placed with scan, tree, repair, the ECO and the spares | over the plan, within the ceiling |
+| cells | about 31,000 (ceiling 62,000) | 38,669 after synthesis at TAPS = 2 (release 1.1's netlist), 51,150 placed with scan, tree, repair, the ECO and the spares | over the plan, within the ceiling |
 
 ## What is closed and what is open
 
-**Sign-off command.** On the build of run 17g, `signoff run signoff/fbrx_align_spare_cells.toml --release`
-gives `SIGNOFF FAIL fbrx_align_spare_cells: 30 passed; failed: frozen`, because the release bars admit no open
-item: release 1.3 is not signed off. The `make signoff` run gave `SIGNOFF PASS fbrx_align: 28 passed`, `SIGNOFF PASS
-fbrx_align_capture_length: 29 passed` and `SIGNOFF OPEN fbrx_align_spare_cells: 29 passed; open: frozen` with
-`--record`. The lock check had nothing to compare in the first two (`--only lock` passed on both afterwards),
-their figures equal their committed records, and release 1.3's were recorded. Release 1.3's frozen check found no change to release
-1.2's ports, pins, pin order, outline, placement or clock tree but the 83 new clock sinks, and its logic item is
-the one open item of its sign-off (below).
+**Sign-off command.** In run 18f, `make signoff` gave `SIGNOFF PASS fbrx_align: 29 passed`, `SIGNOFF PASS
+fbrx_align_capture_length: 30 passed` and `SIGNOFF OPEN fbrx_align_spare_cells: 29 passed; open: goals` with
+`--record`, and ended with exit 0. Releases 1.1 and 1.2 kept their figures and records. On the same build,
+`signoff run signoff/fbrx_align_spare_cells.toml --release` gave `SIGNOFF FAIL fbrx_align_spare_cells: 30 passed;
+failed: goals`, because the release bars admit no open item: release 1.4 is not signed off. Its frozen check passes all eight items, so release 1.2's ports, pins, pin order,
+outline, placement, clock tree and logic are kept but for the spare cells, and its goals check passes 14 of 15.
 
 **Own checks.** The shift variants of all three configurations pass, and on all three final layouts so do the scan
 shift simulation through every chain, scan shares and chain lengths, the shift-hold proof, clock insertion and skew
 at every corner, hold buffers, outline, supply taps, the four-state reset check, and the hand-off's comparison of
-every timing model with the block and its planted faults. On release 1.3 the spare check (every functional cell
-within 160 um of a spare gate, every spare flop within 20 um of its clock gate) and the splice check pass, and each
-fails on its planted faults. The equivalence checker proves the final netlists of releases 1.1 and 1.2 equal to
-their synthesized netlists, which it proves equal to their RTL, and finds a planted wrong gate. It gives no answer
-on release 1.3's final netlist (second open item), so `make signoff` ends with that failure. The patched bench of
-release 1.2 passes every run in the four-state simulator as in sign-off's. The RTL of `rtl/` is frozen at commit
-`d10be23`; the RTL of releases 1.2 and 1.3 is that RTL with `eco/capture_length/rtl.patch`.
+every timing model with the block and its planted faults. On release 1.4 the spare check, the scan scripts' spare
+population and the structural step ahead of equivalence pass and fail on their planted faults. The equivalence
+checker proves the final netlists of releases 1.1, 1.2 and 1.4 (without its spare cells) equal to their
+synthesized netlists, which it proves equal to their RTL, and finds a planted wrong gate. The RTL of `rtl/` is
+frozen at commit `d10be23`; the RTL of releases 1.2 and 1.4 is that RTL with `eco/capture_length/rtl.patch`.
 
 Still open or weak:
 
-- Sign-off's frozen logic item fails on release 1.3: each spare flop's chain splice gives the flop after it
-  another scan data source (80 flops), and the item, which applies no functional-mode hold of `scan_en` and takes
-  no exception for one item alone, counts that as a change of logic. The plan puts every spare flop on a chain, so
-  the item stands in `signoff/pending` as a tool row and release 1.3's sign-off ends OPEN, not PASS.
-  `scripts/check_spare_splice.py` (`make final-spare-splice`) stands in for it.
-- The equivalence checker gives no answer on release 1.3's final netlist: the spare flops have no partner in
-  release 1.2's synthesized netlist, and its setting for unread registers refuses them because nothing resets them
-  (RESET_B on the tie-high, as the plan ties it). Three kinds of job were tried (`tools/README.rst`). Sign-off's
-  equiv and rtl checks pass on it. The item stands in `signoff/pending`, so release 1.3 is not signed off by the
-  project's own definition either.
-- 25 of the 108 clusters have no spare flop, because no leaf near them had a free slot with the slack to take one.
-  The shift workload's power rose by 1.5% and its drop by 1.3%, over the plan's budget of under 1% for each.
+- Capture setup at the slow corner of release 1.4 is 1.2656 ns, 0.7 ps under its goal of run 16 less 0.010 ns,
+  with no path changed. The spare flops and their leaves' later edge move the capture mean clock arrival by
+  1.9 ps, and sign-off's port-budget reference, the register nearest the mean, moves to one whose late arrival is
+  10.5 ps later (design review, row 28). The goal is kept, the item stands in `signoff/pending`, and release 1.4
+  is not signed off.
+- Spare flops are on no chain and are not tested by scan until a fix uses one. No metal-only fix has been tried.
+- Six clusters have no spare flop, because no leaf in reach has a free slot with the slack to take one.
 - The cell count is 23% above the plan's 31,000 even at the smallest allowed `TAPS` (run 01).
-- Capture-mode setup at the slow corner is +1.273 ns, 0.007 ns above release 1.3's target. Its worst paths run
-  from the last scan group's inputs, whose hold padding for shift mode sets the figure.
-- The clock skew is 0.478 ns at the slow corner, within the 0.6 ns target, because the SRAM clock leaves keep their
+- The clock skew is 0.482 ns at the slow corner, within the 0.6 ns target, because the SRAM clock leaves keep their
   strongest buffer.
 - The layout reads the layout flow platform's technology LEF, which differs from the kit's in the TopMetal1 pitch,
   a TopMetal2 spacing table and the top via rules (run 11). The cell and SRAM LEFs are the same as the kit's.
@@ -96,12 +86,13 @@ Still open or weak:
 
 ## Hand-off
 
-`make handoff`, which `make signoff` runs last, writes release 1.3's views into `build/handoff` from the spare
+`make handoff`, which `make signoff` runs last, writes release 1.4's views into `build/handoff` from the spare
 stage's final layout: the GDS, a LEF abstract, Liberty timing models of functional mode at the slow, typical and
 fast corners and of scan shift at the slow and fast corners, the final netlist with scan and spares, the scan chain
 file, SPEF per corner, SDC per mode, the clock insertion figures, timing and IR reports for both modes with the
 worst register-to-register paths, the scan shift results, the comparison of every model arc with the block's own
-timing and the spare list (`spare_cells.txt`). `make handoff-faults` checks that the comparison rejects planted
+timing and the spare list (`spare_cells.txt`, each spare's place, and each flop's clock gate, its enable and its
+tie). `make handoff-faults` checks that the comparison rejects planted
 faults. `make handoff-1.2` and `make handoff-1.1` write the earlier releases' views into `build/handoff-1.2` and
 `build/handoff-1.1`. `doc/integration.rst` describes the views, the spare cells and how a metal-only fix uses
 them, and the rule for on-chip variation that the chip applies to the models.
@@ -117,8 +108,8 @@ them, and the rule for on-chip variation that the chip applies to the models.
 | `constraints/` | SDC for the functional, shift and capture modes |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree, repair, routing, ECO and spare-cell scripts |
 | `eco/` | release 1.2's change to the RTL, bench, model and cases, as patches on a copy of the tree |
-| `scripts/` | the project's own checks of targets that the sign-off command does not measure, and the spare plan |
-| `signoff/` | the sign-off configurations of releases 1.1, 1.2 (the ECO) and 1.3 (the spare cells), the specification's limits and the open items |
+| `scripts/` | the project's own checks of targets that the sign-off command does not measure, the spare plan and the spare netlist strip |
+| `signoff/` | the sign-off configurations of releases 1.1, 1.2 (the ECO) and 1.4 (the spare cells), the specification's limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `tests/` | test vectors (`cases/`) and planted faults for the project's own checks (`faults/`) |
@@ -135,7 +126,8 @@ The test command, which CI runs, is:
 It runs the testbench with mutants through the sign-off command, synthesis, the flow through global placement,
 the equivalence checker on the placed netlist, the early sign-off on the placed design, the project's own checks,
 the four-state reset check, the ECO configuration's lock, design, bench and mutants on the patched copy, the patched
-bench in the four-state simulator, and release 1.3's configuration's lock, design and bench.
+bench in the four-state simulator, and release 1.4's configuration's lock, design and bench. A clean clone of
+`98a2f23` ran it in 10 min 17 s, partly beside a release run.
 
 `make signoff` is the one way the signed-off layouts are made. From a clean checkout it synthesizes, runs the flow
 to GDS, extracts the routed design with the sign-off command's parasitics check (`make eco`, into
@@ -143,11 +135,12 @@ to GDS, extracts the routed design with the sign-off command's parasitics check 
 builds the patched copy, synthesizes it as the ECO's reference netlist, and makes the ECO on release 1.1's final
 database (`make eco-layout`). It then runs the ECO's whole sign-off while release 1.1's shift variant, own checks,
 equivalence and hand-off run beside it. Next it plans and makes the spare stage on release 1.2's final database
-(`make spare-layout`) and runs its whole sign-off, while release 1.2's shift variant, own checks, four-state bench,
-equivalence and hand-off run beside them (`make eco-finish`), and last release 1.3's shift variant, own checks,
-equivalence and hand-off (`make spare-finish`). It took 3 hours 5 minutes on ten threads in run 17g, and it fails while
-release 1.3's final netlist is not proved by the equivalence checker. `SIGNOFF_FLAGS=--record` writes the runs'
-figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars. `make sim` runs release
+(`make spare-layout`, which ends by timing the final layout with the sign-off command's parasitics and slack
+checks) and runs its whole sign-off, while release 1.2's shift variant, own checks, four-state bench, equivalence
+and hand-off run beside them (`make eco-finish`), and last release 1.4's shift variant, own checks, equivalence and
+hand-off (`make spare-finish`). It took 2 hours 16 minutes on ten threads in run 18f and ended with exit 0.
+`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
+release bars. `make sim` runs release
 1.1's bench in the simulator, `make eco-sim` release 1.2's, `make eco-bench` release 1.2's through the sign-off
 command, and `python3 model/gen_cases.py --check` checks the vectors against the model. `make view-compare` times
 release 1.1's final layout on the layout flow platform's older timing views against the kit's, as figures only.
