@@ -478,7 +478,8 @@ eco-finish:
 # Release 1.4: spare cells on release 1.2's final layout
 #
 # The plan places one cluster in each square of 160 um that holds logic and more until every cell is
-# in reach, and gives each spare flop a clock leaf with a free slot. The stage applies it on release
+# in reach, and gives each spare flop a clock leaf with a free slot, of those alike the one whose extra
+# sink moves the registers' mean clock arrival least. The stage applies it on release
 # 1.2's final database and routes it, checks the leaves on sign-off's extraction of that, and the final
 # layout is timed on sign-off's extraction before the whole sign-off.
 
@@ -497,7 +498,7 @@ spare-plan:
 	@ls $(ECO_SIGNOFF_OUT)/parasitics/*.spef > /dev/null || { echo "no sign-off parasitics of release 1.2: run make signoff-eco first"; exit 1; }
 	$(MAKE) --no-print-directory pnr-spare-leaves PNR_SC_START_SPEF=$(abspath $(ECO_SIGNOFF_OUT)/parasitics)
 	python3 scripts/spare_plan.py --def $(ECO_LAYOUT)/$(TOP).def --leaves $(PNR_SC_LEAVES) \
-		--chains $(ECO_LAYOUT)/scan_chains.txt > $(PNR_SC_PLAN).tmp
+		--arrivals $(PNR_SC_ARRIVALS) --chains $(ECO_LAYOUT)/scan_chains.txt > $(PNR_SC_PLAN).tmp
 	mv $(PNR_SC_PLAN).tmp $(PNR_SC_PLAN)
 	grep '^# [a-z]' $(PNR_SC_PLAN)
 
@@ -516,7 +517,8 @@ spare-layout: spare-plan
 	$(MAKE) --no-print-directory spare-timing
 
 # The final layout on sign-off's extraction, before the whole sign-off. A part run ends PARTIAL with
-# exit 0 even when a check fails, so the failing lines decide.
+# exit 0 even when a check fails, so the failing lines decide. The registers' mean clock arrival in
+# capture mode at the slow corner follows, before and after the spares.
 .PHONY: spare-timing
 spare-timing:
 	mkdir -p $(SIGNOFF_LOGS)
@@ -526,6 +528,9 @@ spare-timing:
 	python3 scripts/slack_table.py $(SPARE_TIMING_DIR)/report.json || status=1; \
 	if grep -q -e '^FAIL' -e '^ERROR' $(SIGNOFF_LOGS)/spare-timing.log; then status=1; fi; \
 	grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_LOGS)/spare-timing.log || status=1; \
+	$(MAKE) --no-print-directory pnr-spare-arrivals-final PNR_SC_FINAL_SPEF=$(abspath $(SPARE_TIMING_DIR)/parasitics) \
+		> $(SIGNOFF_LOGS)/spare-arrivals.log 2>&1 || { status=1; echo "spare-timing: the final clock arrivals failed"; }; \
+	grep -H '^# mean' $(PNR_SC_ARRIVALS) $(PNR_SC_ARRIVALS_FINAL) || status=1; \
 	exit $$status
 
 # The own checks, equivalence and views of release 1.4, with the release 1.1 rules pointed at the spare

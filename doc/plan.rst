@@ -1367,15 +1367,38 @@ qualify, we prefer a gate that is enabled throughout functional operation. In th
 enabled by RUN (``CTRL[0]``), which keep the datapath gates open while the engine runs. A leaf such as the
 register file's opens only on bus writes.
 
+Each new sink also moves the mean clock arrival from which sign-off counts the port budgets (*Design review*, row
+28). One more sink on a leaf delays every flop on it, and the spare flop itself arrives with its leaf. Among
+leaves of the same enable class, the plan therefore takes the one that adds least to the registers' summed clock
+arrival in capture mode at the slow corner:
+
+.. code-block:: text
+
+   added = (a_leaf - a_mean) + (n + 1) * k * dC
+
+where ``a_leaf`` is the mean arrival of the leaf's flops, ``a_mean`` that of all registers, ``n`` the leaf's
+flops, ``dC`` the load that the spare flop adds (its clock pin and the leaf's wider span at 0.145 fF/um) and ``k``
+4.35 ps/fF. ``k`` is the slope of the spare flops' arrival over their leaves' added load in run 18f (102 leaves,
+3.4 ps residual). A leaf that arrives early and has few flops comes first, and the distance to the cluster's
+centre no longer orders the leaves. The arrivals come from a timing session of their own with one corner loaded,
+as sign-off times it, through the same helper that the constraints use for the port budgets.
+
 The plan script picks the leaves in two passes. The centre of a cluster is the mean of the centres of its 13 gates
 and ties.
 
 1. Each cluster takes a leaf whose gate lies within 20 um of the cluster's centre, a RUN-enabled one first and
-   then the nearest. Its flop takes free sites next to that gate. These are the near flops.
+   then the one that adds least to the mean arrival. Its flop takes free sites next to that gate. These are the
+   near flops.
 2. Each cluster left without a leaf takes an unused leaf with a free slot for a far flop, a RUN-enabled one in
-   reach first and then the nearest. The flop stands apart from its cluster, on free sites within 20 um of the
-   leaf's gate, provided that the site is also within 80 um (Manhattan) of the cluster's centre. The script keeps
-   1 um in hand and allows 79 um.
+   reach first and then the one that adds least to the mean arrival. The flop stands apart from its cluster, on
+   free sites within 20 um of the leaf's gate, provided that the site is also within 80 um (Manhattan) of the
+   cluster's centre. The script keeps 1 um in hand and allows 79 um.
+
+The plan still moves the mean: the earliest leaves in reach cannot offset the delay that every new sink adds to
+its leaf. The script estimates the move at 1.35 ps from release 1.2's final layout. The same timing session on the
+final layouts measured 1.84 ps for run 18f's nearest leaves and 1.51 ps for this choice (run 19b). Which register
+sign-off then takes as the reference, and so the capture goal, still depends on arrivals a hundredth of a
+picosecond apart (*Design review*, row 28).
 
 In release 1.3, 25 clusters had no leaf with a free slot within 20 um and held no flop. With the far flops the
 plan leaves 6 (Estimate). A cluster with no leaf in reach that passes the slack filter holds no flop, and the run

@@ -34,10 +34,19 @@ LEAF_SETUP = 0.65
 LEAF_HOLD = 0.12
 
 # A cluster's flop takes a leaf whose gate is within NEAR_LEAF of the
-# cluster's centre, or else the nearest leaf with a site within FLOP_REACH of
-# its gate and CENTRE_REACH of the centre
+# cluster's centre, or else a leaf with a site within FLOP_REACH of its gate
+# and CENTRE_REACH of the centre
 NEAR_LEAF = 20.0
 CENTRE_REACH = 79.0
+
+# Among leaves of one enable class, the flop takes the one whose extra sink
+# adds least to the registers' summed clock arrival, so that the mean from
+# which sign-off's port budgets count moves least (design review, finding
+# 28). One more sink delays the leaf's flops by about LEAF_DELAY ns for each
+# fF it adds to the leaf: the slope of the spare flops' arrival over their
+# leaves' added load in capture mode at the slow corner, fitted on release
+# 1.4's first layout (run 18f, 102 leaves, 3.4 ps residual).
+LEAF_DELAY = 0.00435
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 PASSING = re.compile(r"^sg13g2_(buf_|dlygate)")
 RUN_REGISTER = "u_lite.ctrl[0]"
@@ -232,13 +241,32 @@ def read_leaves(path):
             if len(fields) != 14:
                 fail(f"{path}: cannot read '{line.strip()}'")
             gate, x, y, net, loads, load, pins, xmin, ymin, xmax, ymax, setup, hold, first = fields
-            leaves[gate] = {"x": float(x), "y": float(y), "loads": int(loads), "pins": float(pins),
+            leaves[gate] = {"x": float(x), "y": float(y), "loads": int(loads), "load": float(load), "pins": float(pins),
                             "box": [float(xmin), float(ymin), float(xmax), float(ymax)],
                             "setup": float(setup) if setup != "INF" else math.inf,
                             "hold": float(hold) if hold != "INF" else math.inf, "first": first}
     if flop_clock is None or not leaves:
         fail(f"{path}: no leaves or no clock pin capacitance")
     return leaves, flop_clock
+
+
+def read_arrivals(path):
+    arrivals = {}
+    mean = registers = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"# mean ([\d.]+) ns over (\d+) registers", line)
+            if match:
+                mean, registers = float(match.group(1)), int(match.group(2))
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                fail(f"{path}: cannot read '{line.strip()}'")
+            arrivals[fields[0]] = float(fields[1])
+    if mean is None or not arrivals:
+        fail(f"{path}: no leaves or no mean arrival")
+    return arrivals, mean, registers
 
 
 def read_chains(path):
@@ -261,12 +289,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--leaves", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--arrivals", required=True, help="each leaf's clock arrival and the registers' mean")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEFs (default: the platform's and the kit's)")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef or default_lefs())
     layout = Layout(args.def_file)
     leaves, flop_clock = read_leaves(args.leaves)
+    arrivals, mean_arrival, registers = read_arrivals(args.arrivals)
     chains, groups = read_chains(args.chains)
     units = layout.units
     sites = Sites(layout, sizes)
@@ -500,7 +530,9 @@ def main():
     # them; its flops give their sites back, and each cluster then takes a leaf
     # of its own with a free slot, one that stays enabled while RUN is set
     # where there is a choice, and a far leaf only where no leaf is near.
-    # A far flop also takes a RUN leaf in reach before a nearer other one.
+    # A far flop also takes a RUN leaf in reach before another one. Within
+    # each enable class, the leaf that adds least to the mean clock arrival
+    # comes first.
     for cluster in clusters:
         if cluster["flop"]:
             name, master, row_y, left, fills = cluster["cells"].pop(0)
@@ -538,6 +570,17 @@ def main():
         free[gate] = leaf
     enables = {gate: enable_of(gate) for gate in free}
     used_leaves = set()
+    missing = sorted(gate for gate in free if gate not in arrivals)
+    if missing:
+        fail(f"{len(missing)} leaves with a free slot have no clock arrival, such as {missing[0]}")
+
+    def added_arrival(gate, load=None):
+        """ns added to the registers' summed clock arrival by one more sink on the leaf"""
+        leaf = free[gate]
+        if load is None:
+            load = leaf_load(leaf, leaf["x"], leaf["y"])
+        step = LEAF_DELAY * (load - leaf["load"])
+        return arrivals[gate] + step - mean_arrival + leaf["loads"] * step
 
     def take_leaf(cluster, gate, reach):
         leaf = free[gate]
@@ -557,14 +600,15 @@ def main():
             name = f"{cluster['prefix']}_sdfrbpq_1_{cluster['index']}"
             used_leaves.add(gate)
             cluster["flop"] = {"name": name, "gate": gate, "enable": enables[gate], "reach": reach,
-                               "load": leaf_load(leaf, fx, fy), "to_gate": to_gate, "to_centre": to_centre}
+                               "load": leaf_load(leaf, fx, fy), "to_gate": to_gate, "to_centre": to_centre,
+                               "added": added_arrival(gate, leaf_load(leaf, fx, fy))}
             cluster["cells"].append((name, FLOP, row_y, left, fills))
             return True
         return False
 
     for cluster in clusters:
         cx, cy = cluster["centre"]
-        near = [(enables[gate] != "RUN", abs(leaf["x"] - cx) + abs(leaf["y"] - cy), gate)
+        near = [(enables[gate] != "RUN", added_arrival(gate), gate)
                 for gate, leaf in free.items() if abs(leaf["x"] - cx) + abs(leaf["y"] - cy) <= NEAR_LEAF]
         for choice in sorted(near):
             if choice[2] not in used_leaves and take_leaf(cluster, choice[2], "near"):
@@ -573,10 +617,10 @@ def main():
         if cluster["flop"]:
             continue
         cx, cy = cluster["centre"]
-        far = sorted((enables[gate] != "RUN", abs(leaf["x"] - cx) + abs(leaf["y"] - cy), gate)
+        far = sorted((enables[gate] != "RUN", added_arrival(gate), gate)
                      for gate, leaf in free.items()
                      if gate not in used_leaves and abs(leaf["x"] - cx) + abs(leaf["y"] - cy) <= CENTRE_REACH + FLOP_REACH)
-        for other, distance, gate in far:
+        for other, added, gate in far:
             if take_leaf(cluster, gate, "far"):
                 break
 
@@ -588,7 +632,7 @@ def main():
     area = sum(sizes[master][0] * sizes[master][1] for cluster in clusters
                for name, master, row_y, left, fills in cluster["cells"])
     print(f"# generated by scripts/spare_plan.py from {os.path.basename(args.def_file)}, "
-          f"{os.path.basename(args.leaves)} and {os.path.basename(args.chains)}")
+          f"{os.path.basename(args.leaves)}, {os.path.basename(args.arrivals)} and {os.path.basename(args.chains)}")
     print(f"# clusters {len(clusters)} (square {square_clusters}, reach {len(clusters) - square_clusters}), "
           f"flops {len(flops)} (near {len(flops) - far_flops}, far {far_flops}, on RUN {run_flops}), "
           f"clusters without a flop {len(clusters) - len(flops)}")
@@ -596,6 +640,9 @@ def main():
           f"({len(clusters)} tie-low, {len(flops)} leaf loads)")
     print(f"# leaves {len(leaves)}, with a free slot {len(free)} "
           f"(on RUN {sum(1 for gate in free if enables[gate] == 'RUN')}), taken {len(flops)}")
+    added = sum(flop["added"] for flop in flops)
+    print(f"# mean clock arrival {mean_arrival:.6f} ns over {registers} registers, estimated shift "
+          f"{1000 * added / (registers + len(flops)):.2f} ps (capture mode, slow corner)")
     print("# cluster prefix index x_um y_um kind cover centre_x_um centre_y_um")
     print("# cell name master x y orient fillers... (database units)")
     print("# flop name gate enable reach leaf_fF to_gate_um to_centre_um")
