@@ -231,27 +231,35 @@ pnr-eco-capture-length-repair:
 
 # Spare cells, on the final design of release 1.2 as a variant of
 # its own. The survey times release 1.2's clock leaves on sign-off's extraction
-# of it (PNR_SC_START_SPEF); the plan made from it and the DEF is applied and
+# of it (PNR_SC_START_SPEF), and a session of one corner gives their clock
+# arrival in capture mode at the slow corner; the plan made from both and the DEF is applied and
 # routed by the first stage; the second checks the leaves on sign-off's extraction
 # of the first (PNR_SC_SPEF) and writes the final design.
 PNR_SC_RESULTS    := $(PNR_DIR)/results/ihp-sg13g2/fbrx_align/spare_cells
 PNR_SC_ROUTED     := $(PNR_DIR)/spare_cells_routed
 PNR_SC            := $(PNR_DIR)/spare_cells
 PNR_SC_LEAVES     := $(PNR_DIR)/spare_plan/leaves.txt
+PNR_SC_ARRIVALS   := $(PNR_DIR)/spare_plan/arrivals.txt
+PNR_SC_ARRIVALS_FINAL := $(PNR_DIR)/spare_plan/arrivals_final.txt
+PNR_SC_FINAL_SPEF ?=
 PNR_SC_PLAN       := $(PNR_DIR)/spare_plan/plan.txt
 PNR_SC_START_SPEF ?=
 PNR_SC_SPEF       ?=
 
-.PHONY: pnr-spare-leaves pnr-spare-cells pnr-spare-cells-repair
+.PHONY: pnr-spare-leaves pnr-spare-cells pnr-spare-cells-repair pnr-spare-arrivals-final
 pnr-spare-leaves:
 	@test -f $(PNR_CL_RESULTS)/6_final.odb || { echo "no final design of release 1.2: run make eco-layout first"; exit 1; }
 	@test -n "$(PNR_SC_START_SPEF)" || { echo "set PNR_SC_START_SPEF to sign-off's parasitics of release 1.2"; exit 1; }
-	rm -rf $(PNR_SC_RESULTS) $(PNR_SC_ROUTED) $(PNR_SC) $(PNR_SC_LEAVES)
+	rm -rf $(PNR_SC_RESULTS) $(PNR_SC_ROUTED) $(PNR_SC) $(PNR_SC_LEAVES) $(PNR_SC_ARRIVALS)
 	mkdir -p $(dir $(PNR_SC_LEAVES))
 	$(call pnr_flow,spare_cells) run RUN_SCRIPT=$(abspath flow/spare_leaves.tcl) \
 	  RUN_LOG_NAME_STEM=6_spare_leaves SPARE_DB=$(PNR_CL_RESULTS)/6_final.odb \
 	  SPARE_SPEF_DIR=$(PNR_SC_START_SPEF) SPARE_LEAVES=$(PNR_SC_LEAVES)
 	test -s $(PNR_SC_LEAVES)
+	$(call pnr_flow,spare_cells) run RUN_SCRIPT=$(abspath flow/spare_arrivals.tcl) \
+	  RUN_LOG_NAME_STEM=6_spare_arrivals SPARE_DB=$(PNR_CL_RESULTS)/6_final.odb \
+	  SPARE_SPEF_DIR=$(PNR_SC_START_SPEF) SPARE_ARRIVALS=$(PNR_SC_ARRIVALS)
+	test -s $(PNR_SC_ARRIVALS)
 
 pnr-spare-cells:
 	@test -s $(PNR_SC_PLAN) || { echo "no spare plan: run make spare-plan first"; exit 1; }
@@ -277,3 +285,14 @@ pnr-spare-cells-repair:
 	cp $(PNR_SC_RESULTS)/6_final.gds $(PNR_SC)/fbrx_align.gds
 	cp $(PNR_SC_RESULTS)/6_final.v $(PNR_SC)/fbrx_align.v
 	cp $(PNR_SC_RESULTS)/scan_chains.txt $(PNR_SC)/scan_chains.txt
+
+# The same clock arrivals on the final design, on sign-off's extraction of it
+# (PNR_SC_FINAL_SPEF)
+pnr-spare-arrivals-final:
+	@test -f $(PNR_SC_RESULTS)/6_final.odb || { echo "no final spare design: run make pnr-spare-cells-repair first"; exit 1; }
+	@test -n "$(PNR_SC_FINAL_SPEF)" || { echo "set PNR_SC_FINAL_SPEF to sign-off's parasitics of the final spare design"; exit 1; }
+	rm -f $(PNR_SC_ARRIVALS_FINAL)
+	$(call pnr_flow,spare_cells) run RUN_SCRIPT=$(abspath flow/spare_arrivals.tcl) \
+	  RUN_LOG_NAME_STEM=6_spare_arrivals_final SPARE_DB=$(PNR_SC_RESULTS)/6_final.odb \
+	  SPARE_SPEF_DIR=$(PNR_SC_FINAL_SPEF) SPARE_ARRIVALS=$(PNR_SC_ARRIVALS_FINAL)
+	test -s $(PNR_SC_ARRIVALS_FINAL)
