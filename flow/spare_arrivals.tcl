@@ -8,10 +8,11 @@
 # each register's latency midway between early and late. A leaf's arrival is
 # the mean over its flops, and the file also gives the mean over all
 # registers, from which sign-off's port budgets count. Run on the final
-# layout, it gives the same figures after the spares. The session's helper is
-# built on public commands and counts 12 registers more than sign-off's, so
-# its mean is an estimate of sign-off's, and the reference register that it
-# would choose is not sign-off's: sign-off's own constraints name that one.
+# layout, it gives the same figures after the spares. Where the session lacks
+# OpenSTA's inner commands, the helper takes its variant built on public ones,
+# which need not count the same registers as sign-off's session: its mean is
+# then an estimate of sign-off's, and sign-off's own constraints name the
+# reference register.
 
 foreach file $::env(SLOW_LIB_FILES) {
   read_liberty $file
