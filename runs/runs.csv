@@ -34,3 +34,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 18e,2a4c86d with an experimental leaf filter (not committed),"spare stage with the slack filter split by direction (setup of paths that start at the leaf, hold of paths that end there) and a pass for leaves of the worst setup endpoints, then parasitics and slack",+0.542,0,+0.087,,,,,"experiment: 101 more leaves qualify, five flops move, no cluster centre lies within 80 um of the three worst-setup leaves; capture setup at slow 1.2742 because the reference register changed again (u_capture.g_bank[6].dout[36]); not adopted, as the plan states the filter over all pins"
 18d,2a4c86d,"make signoff --record from a fresh clone (release 1.1, the ECO, the spare stage), cut off by a shutdown of the machine during the hand-offs",+0.542,0,+0.087,0,0,757429,51150,"releases 1.1 and 1.2 SIGNOFF PASS (29, 30 passed); spare configuration SIGNOFF OPEN, 29 passed, goals 14 of 15 (capture setup at slow 1.2656 against 1.2664), frozen 8 of 8; own checks and equivalence of release 1.4 passed; make signoff and its --release run did not end, and the build was lost"
 18f,dd73c89 (stage inputs equal to 2a4c86d),"release 1.4 (make signoff --record from a fresh clone: release 1.1, the ECO, the spare stage; signoff --release on release 1.4)",+0.542,0,+0.087,0,0,757429,51150,"make signoff exit 0 in 2 h 16 min: releases 1.1 and 1.2 SIGNOFF PASS (29, 30 passed, records unchanged), spare configuration SIGNOFF OPEN with --record (29 passed; goals 14 of 15: capture setup at slow 1.2656 against 1.2664, design review row 28); --release SIGNOFF FAIL (30 passed; failed: goals); frozen 8 of 8, cells added 1398, moved 0, removed 0, resized 0, nets rerouted 507; chain file equal to release 1.2's; own checks, spare, scan and strip faults pass; equivalence of the final netlist without spares proved in 3 s, planted gate refuted"
+19a,c40f9f4 with an experimental leaf order (not committed),"spare stage on a copy of run 18f's build with a draft of the arrival-ordered leaf choice (load counted from the distance to the cluster's centre, arrivals from an exploratory session), then parasitics and slack",+0.542,0,+0.087,,,,,"experiment: capture setup at slow 1.284004, reference u_capture.g_bank[5].dout[45]; not kept, as its arrivals did not come from the project's files"
+19b,69a5bd2 (on a copy of run 18f's build),"make spare-layout with the committed arrival-ordered leaf choice, then sign-off's parasitics and slack on the final layout",+0.542,0,+0.087,,,,,"102 flops (64 near, 38 far, 58 on RUN), 29 on other leaves than in run 18f; estimated mean move 1.35 ps, measured 1.51 ps (run 18f's layout 1.84 ps); capture setup at slow 1.268727 against 1.2664, reference u_lms.product_qi[17]; slack 57 of 57"
