@@ -51,8 +51,8 @@ fbrx_align_spare_cells,exceptions,18
 fbrx_align_spare_cells,hold_slack_ns,0.086596
 fbrx_align_spare_cells,max_delays_ns,28.695
 fbrx_align_spare_cells,period_ns,8.695
-fbrx_align_spare_cells,power_mw,56.8511
-fbrx_align_spare_cells,setup_slack_ns,0.541898
+fbrx_align_spare_cells,power_mw,56.8568
+fbrx_align_spare_cells,setup_slack_ns,0.541828
 fbrx_align_spare_cells,synth_cells,38489
 fbrx_align_spare_cells,timed_endpoints,45015
-fbrx_align_spare_cells,wire_length_um,2.8795e+06
+fbrx_align_spare_cells,wire_length_um,2.8804e+06
