@@ -432,10 +432,16 @@ more faults, rows 24 to 27, and the specification contains their fixes. Run 18a 
        hundredth of a picosecond apart take turns as the reference. In run 18e, five flops on other leaves gave
        another reference and met the goal by 7.8 ps.
      - medium
-     - None in release 1.4. The leaf rule is kept as the plan states it and the goal is not eased, so the item
-       stands open in ``signoff/pending``. A later plan could set the goals of port paths against the
-       reference's own move, or hold the mean arrival by taking early leaves first.
-     - Sign-off's goals check of the spare configuration (open), runs 18a and 18e.
+     - The goal is not eased. Among leaves of one enable class, the plan now takes the one whose extra sink adds
+       least to the registers' summed clock arrival in capture mode at the slow corner, where it took the
+       nearest (*fbrx_align specification*, Release 1.4, Clock leaves). The slack filter, the RUN preference and
+       the reach rules are unchanged. The mean then moves 1.51 ps where it moved 1.84 ps, and capture setup is
+       1.268727 ns against 1.2664, with ``u_lms.product_qi[17]`` as the reference. The cause stays: no leaf in
+       reach arrives early enough to offset its delay, and the 2.3 ps margin still rests on which register sign-off
+       takes. A later plan could set the goals of port paths against the reference's own move.
+     - Sign-off's goals check of the spare configuration: runs 18a and 18e (open), run 19b, and the release
+       runs 19c and 19d.
 
-Rows 24, 26 and 27 are closed on release 1.4's release run (run 18f). Row 25 is covered by the integration notes
-alone, because release 1.4 makes no metal-only fix and no run exercises one. Row 28 stays open.
+Rows 24, 26 and 27 are closed on release 1.4's release run (run 18f), and row 28 on run 19d with the leaf order
+that it states. Row 25 is covered by the integration notes alone, because release 1.4 makes no metal-only fix and
+no run exercises one.

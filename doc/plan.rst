@@ -1517,12 +1517,13 @@ The frozen check counts only connected cells. In release 1.3 it counted the spar
 tie-high cells. In release 1.4 every tie-high cell is open, so it is expected to count 1,398 (1,506 less 108).
 
 Both release 1.3 rows of ``signoff/pending`` (the frozen logic item and the equivalence of the final netlist)
-leave it when their checks pass. Release 1.4 is signed off only by ``SIGNOFF PASS`` with the release bars and a
+leave it when their checks pass, and so does the capture goal's row. Release 1.4 is signed off only by ``SIGNOFF PASS`` with the release bars and a
 clean ``make signoff``.
 
 The capture goal also moves with the port budgets' reference register, the one nearest the mean clock arrival,
-which any new sink can change (*Design review*, row 28). In run 18a that cost every scan-input path 10.7 ps and left
-capture setup 0.7 ps under its goal. The goal is kept and stands open in ``signoff/pending``.
+which any new sink can change (*Design review*, row 28). In run 18a, with the nearest leaves, that cost every
+scan-input path 10.7 ps and left capture setup 0.7 ps under its goal. The leaf order of Clock leaves moves the
+mean less, and in runs 19b to 19d the goal passes by 2.3 ps. The goal is not eased.
 
 Budgets
 -------

@@ -216,7 +216,8 @@ What failed on the way and what went unchecked
 ----------------------------------------------
 
 * Run 18a missed the capture goal by 0.7 ps, as above, and so did runs 18c, 18d and 18f. The item stands open in
-  ``signoff/pending``, so release 1.4 is not signed off.
+  ``signoff/pending``, so release 1.4 was not signed off in run 18. Run 19 changed the leaf order within an
+  enable class to the cause (``runs/r19_release_1_4_mean_arrival.rst``).
 * Run 18d was cut off by a shutdown of the machine before ``make signoff`` and its ``--release`` run ended, and
   run 18f repeated the whole release run from a fresh clone.
 * The first version of the stage's timing step piped sign-off's output into ``grep``, which hid its exit status.

@@ -36,3 +36,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 18f,dd73c89 (stage inputs equal to 2a4c86d),"release 1.4 (make signoff --record from a fresh clone: release 1.1, the ECO, the spare stage; signoff --release on release 1.4)",+0.542,0,+0.087,0,0,757429,51150,"make signoff exit 0 in 2 h 16 min: releases 1.1 and 1.2 SIGNOFF PASS (29, 30 passed, records unchanged), spare configuration SIGNOFF OPEN with --record (29 passed; goals 14 of 15: capture setup at slow 1.2656 against 1.2664, design review row 28); --release SIGNOFF FAIL (30 passed; failed: goals); frozen 8 of 8, cells added 1398, moved 0, removed 0, resized 0, nets rerouted 507; chain file equal to release 1.2's; own checks, spare, scan and strip faults pass; equivalence of the final netlist without spares proved in 3 s, planted gate refuted"
 19a,c40f9f4 with an experimental leaf order (not committed),"spare stage on a copy of run 18f's build with a draft of the arrival-ordered leaf choice (load counted from the distance to the cluster's centre, arrivals from an exploratory session), then parasitics and slack",+0.542,0,+0.087,,,,,"experiment: capture setup at slow 1.284004, reference u_capture.g_bank[5].dout[45]; not kept, as its arrivals did not come from the project's files"
 19b,69a5bd2 (on a copy of run 18f's build),"make spare-layout with the committed arrival-ordered leaf choice, then sign-off's parasitics and slack on the final layout",+0.542,0,+0.087,,,,,"102 flops (64 near, 38 far, 58 on RUN), 29 on other leaves than in run 18f; estimated mean move 1.35 ps, measured 1.51 ps (run 18f's layout 1.84 ps); capture setup at slow 1.268727 against 1.2664, reference u_lms.product_qi[17]; slack 57 of 57"
+19c,69a5bd2,"make signoff --record from a fresh clone (release 1.1, the ECO, the spare stage with the arrival-ordered leaf choice)",+0.542,0,+0.087,0,0,757429,51150,"releases 1.1 and 1.2 SIGNOFF PASS (29, 30 passed, records unchanged); spare configuration SIGNOFF FAIL, 29 passed: every goal passed (capture setup at slow 1.2687 against 1.2664) but the goals check failed the capture goal's pending row, under which nothing failed; own checks, equivalence and hand-offs passed; make signoff exit 2 in 8,198 s; --release stopped at its start"
+19d,a681f92 (stage inputs equal to 69a5bd2 but a comment),"release 1.4 (make signoff --record from a fresh clone: release 1.1, the ECO, the spare stage; signoff --release on release 1.4)",+0.542,0,+0.087,0,0,757429,51150,"make signoff exit 0 in 8,690 s: releases 1.1 and 1.2 SIGNOFF PASS (29, 30 passed, records unchanged), spare configuration SIGNOFF PASS (30 passed; goals 15 of 15, capture setup at slow 1.2687 against 1.2664, reference u_lms.product_qi[17]); frozen 8 of 8, cells added 1398, moved 0, removed 0, resized 0, nets rerouted 509; final DEF equal to run 19c's; mean clock arrival +1.51 ps (run 18f +1.84); own checks, spare, scan and strip faults pass; equivalence of the final netlist without spares proved in 3 s, planted gate refuted; --release SIGNOFF PASS (31 passed, record 21 of 21) in 1,868 s, exit 0"

@@ -8,31 +8,31 @@ between the two paths. Aligned pairs are written into up to eight capture SRAMs,
 read back over AXI4-Lite and streamed out on AXI4-Stream. It is one flat block in IHP SG13G2 at 115 MHz with about
 38,700 cells after synthesis, ten SRAMs and full scan in three staggered shift groups.
 
-<img src="doc/figures/layout.png" alt="routed layout of release 1.4 (run 18f)" width="480">
-<img src="doc/figures/layout_highlight.png" alt="the 108 spare clusters and 102 spare flops of release 1.4 (run 18f)" width="480">
+<img src="doc/figures/layout.png" alt="routed layout of release 1.4 (run 19d)" width="480">
+<img src="doc/figures/layout_highlight.png" alt="the 108 spare clusters and 102 spare flops of release 1.4 (run 19d)" width="480">
 
 ## Targets and results
 
-Release 1.4 is built from commit `dd73c89`, whose inputs to every stage equal those of `2a4c86d`. It adds 1,506
+Release 1.4 is built from commit `a681f92`. It adds 1,506
 spare cells in 108 clusters to release 1.2's final layout, for a later metal-only fix: release 1.3's spare gates
 and ties, and 102 spare flops held in reset on gated-clock leaves and off the scan chains. No cell of release 1.2
 moved, and its function, chains and scan logic are unchanged. Release 1.3 was not signed off and is replaced.
 Release 1.2 added the capture length register CAPTURE_LENGTH as a functional ECO on release 1.1's layout. Figures
-are from run 18f (`runs/r18_release_1_4.rst`): `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of that
+are from run 19d (`runs/r19_release_1_4_mean_arrival.rst`): `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of that
 commit, which rebuilt releases 1.1 and 1.2 from the RTL to GDS with their sign-off as run 16 did, then made the
 spare stage on release 1.2's final database, timed it and ran its whole sign-off, the shift-mode power runs, the
 project's own checks, the equivalence checks and the hand-offs of all three releases, followed by `signoff run
 --release` on release 1.4's configuration on the same build. The release notes are `doc/release_1.4.rst`,
 `doc/release_1.3.rst`, `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`.
 
-| target | specification | measured (run 18f, release 1.4) | status |
+| target | specification | measured (run 19d, release 1.4) | status |
 |---|---|---|---|
 | core clock, setup in every mode at the slow and fast corners, 5% OCV, 260 ps uncertainty | 115 MHz (8.695 ns) | worst setup slack +0.542 ns (func, slow) | met |
 | hold in every mode at both corners, 50 ps uncertainty | slack >= 0 | worst hold slack +0.087 ns (func, fast) | met |
-| spares: setup at slow / hold at fast, each mode, against release 1.2 (run 16) less 0.010 ns | func +0.532 / +0.077, shift +5.438 / +0.093, capture +1.2664 / +0.093 ns | +0.542 / +0.087, +5.447 / +0.103, +1.2656 / +0.103 ns | capture setup open (0.7 ps short) |
-| spares: cells moved, removed, added, nets rerouted | 0, 0, at most 1,506, at most 1,000 (from the estimate) | 0, 0, 1,398, 507 | met |
+| spares: setup at slow / hold at fast, each mode, against release 1.2 (run 16) less 0.010 ns | func +0.532 / +0.077, shift +5.438 / +0.093, capture +1.2664 / +0.093 ns | +0.542 / +0.087, +5.447 / +0.103, +1.2687 / +0.103 ns | met (capture setup by 2.3 ps) |
+| spares: cells moved, removed, added, nets rerouted | 0, 0, at most 1,506, at most 1,000 (from the estimate) | 0, 0, 1,398, 509 | met |
 | spares: frozen ports, pins, pin order, outline, placement, clock tree, logic | no change but the spare cells | 0 changes | met |
-| spares: every functional cell within 160 um of a spare gate, every spare flop within 20 um of its clock gate and 80 um of its cluster's centre | as stated | 147.8, 16.8 and 78.0 um at worst | met |
+| spares: every functional cell within 160 um of a spare gate, every spare flop within 20 um of its clock gate and 80 um of its cluster's centre | as stated | 147.8, 18.0 and 78.5 um at worst | met |
 | port budgets (reference 3.1, observation 4.35, pair stream 3.9, AXI4-Lite 8.7, scan 10 ns) | as stated | constrained, sdc and slack checks pass | met |
 | throughput | 1 complex sample per cycle | 1.0 sample per cycle (bench workload) | met |
 | clock insertion, functional, every corner, SRAM clock pins included | <= 3.0 ns | 2.217 ns slow, 1.422 typical, 0.944 fast | met |
@@ -50,12 +50,12 @@ project's own checks, the equivalence checks and the hand-offs of all three rele
 
 ## What is closed and what is open
 
-**Sign-off command.** In run 18f, `make signoff` gave `SIGNOFF PASS fbrx_align: 29 passed`, `SIGNOFF PASS
-fbrx_align_capture_length: 30 passed` and `SIGNOFF OPEN fbrx_align_spare_cells: 29 passed; open: goals` with
-`--record`, and ended with exit 0. Releases 1.1 and 1.2 kept their figures and records. On the same build,
-`signoff run signoff/fbrx_align_spare_cells.toml --release` gave `SIGNOFF FAIL fbrx_align_spare_cells: 30 passed;
-failed: goals`, because the release bars admit no open item: release 1.4 is not signed off. Its frozen check passes all eight items, so release 1.2's ports, pins, pin order,
-outline, placement, clock tree and logic are kept but for the spare cells, and its goals check passes 14 of 15.
+**Sign-off command.** In run 19d, `make signoff` gave `SIGNOFF PASS fbrx_align: 29 passed`, `SIGNOFF PASS
+fbrx_align_capture_length: 30 passed` and `SIGNOFF PASS fbrx_align_spare_cells: 30 passed` with `--record`, and
+ended with exit 0. Releases 1.1 and 1.2 kept their figures and records. On the same build, `signoff run
+signoff/fbrx_align_spare_cells.toml --release` gave `SIGNOFF PASS fbrx_align_spare_cells: 31 passed` (record 21 of 21) and ended with exit 0: release 1.4 is signed off. Release 1.4's frozen check passes all
+eight items, so release 1.2's ports, pins, pin order, outline, placement, clock tree and logic are kept but for the
+spare cells, and its goals check passes all 15 goals. `signoff/pending` holds no row.
 
 **Own checks.** The shift variants of all three configurations pass, and on all three final layouts so do the scan
 shift simulation through every chain, scan shares and chain lengths, the shift-hold proof, clock insertion and skew
@@ -68,11 +68,12 @@ frozen at commit `d10be23`; the RTL of releases 1.2 and 1.4 is that RTL with `ec
 
 Still open or weak:
 
-- Capture setup at the slow corner of release 1.4 is 1.2656 ns, 0.7 ps under its goal of run 16 less 0.010 ns,
-  with no path changed. The spare flops and their leaves' later edge move the capture mean clock arrival by
-  1.9 ps, and sign-off's port-budget reference, the register nearest the mean, moves to one whose late arrival is
-  10.5 ps later (design review, row 28). The goal is kept, the item stands in `signoff/pending`, and release 1.4
-  is not signed off.
+- Capture setup at the slow corner of release 1.4 meets its goal by 2.3 ps only (1.2687 against 1.2664 ns), and
+  the margin rests on sign-off's choice of reference register. No path changed, but the spare flops and their
+  leaves' later edge still move the capture mean clock arrival, by about 1.5 ps, and the port budgets' reference,
+  the register nearest the mean, becomes one whose late arrival is 7.7 ps later than release 1.2's (design review,
+  row 28). The plan now orders leaves by the arrival they add, which lessens the move but does not hold the mean.
+  Any later change of the clock sinks, such as a metal-only fix, can move the reference again.
 - Spare flops are on no chain and are not tested by scan until a fix uses one. No metal-only fix has been tried.
 - Six clusters have no spare flop, because no leaf in reach has a free slot with the slack to take one.
 - The cell count is 23% above the plan's 31,000 even at the smallest allowed `TAPS` (run 01).
@@ -127,7 +128,7 @@ It runs the testbench with mutants through the sign-off command, synthesis, the 
 the equivalence checker on the placed netlist, the early sign-off on the placed design, the project's own checks,
 the four-state reset check, the ECO configuration's lock, design, bench and mutants on the patched copy, the patched
 bench in the four-state simulator, and release 1.4's configuration's lock, design and bench. A clean clone of
-`98a2f23` ran it in 10 min 17 s, partly beside a release run.
+`a681f92` ran it in 14 min, at low priority beside a release run.
 
 `make signoff` is the one way the signed-off layouts are made. From a clean checkout it synthesizes, runs the flow
 to GDS, extracts the routed design with the sign-off command's parasitics check (`make eco`, into
@@ -138,7 +139,7 @@ equivalence and hand-off run beside it. Next it plans and makes the spare stage 
 (`make spare-layout`, which ends by timing the final layout with the sign-off command's parasitics and slack
 checks) and runs its whole sign-off, while release 1.2's shift variant, own checks, four-state bench, equivalence
 and hand-off run beside them (`make eco-finish`), and last release 1.4's shift variant, own checks, equivalence and
-hand-off (`make spare-finish`). It took 2 hours 16 minutes on ten threads in run 18f and ended with exit 0.
+hand-off (`make spare-finish`). It took 2 hours 25 minutes on ten threads in run 19d and ended with exit 0.
 `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars. `make sim` runs release
 1.1's bench in the simulator, `make eco-sim` release 1.2's, `make eco-bench` release 1.2's through the sign-off
