@@ -45,7 +45,8 @@ CENTRE_REACH = 79.0
 # 28). One more sink delays the leaf's flops by about LEAF_DELAY ns for each
 # fF it adds to the leaf: the slope of the spare flops' arrival over their
 # leaves' added load in capture mode at the slow corner, fitted on release
-# 1.4's first layout (run 18f, 102 leaves, 3.4 ps residual).
+# 1.4's first layout (run 18f, 102 leaves, 3.4 ps residual). The data are in
+# runs/r18f_leaf_shifts.txt, and scripts/fit_leaf_delay.py redoes the fit.
 LEAF_DELAY = 0.00435
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 PASSING = re.compile(r"^sg13g2_(buf_|dlygate)")
