@@ -82,19 +82,30 @@ PLACED_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
 SCAN_SIM_DIR := $(BUILD)/scan-shift
 include tools/scan_sim.mk
 
-# Hand-off views of release 1.4, from the spare stage's final layout, its sign-off and its scan shift
-# simulation, with the spare list. make handoff-1.2 and make handoff-1.1 build the earlier releases' views
-# from their own layouts into handoff-1.2 and handoff-1.1.
-HANDOFF_DEF           ?= $(PNR_DIR)/spare_cells/$(TOP).def
-HANDOFF_GDS           ?= $(PNR_DIR)/spare_cells/$(TOP).gds
-HANDOFF_NETLIST       ?= $(PNR_DIR)/spare_cells/$(TOP).v
-HANDOFF_DB            ?= $(PNR_SC_RESULTS)/6_final.odb
-HANDOFF_CHAINS        ?= $(PNR_DIR)/spare_cells/scan_chains.txt
-HANDOFF_SIGNOFF       ?= $(SIGNOFF_DIR)/$(TOP)_spare_cells
-HANDOFF_SIGNOFF_SHIFT ?= $(SIGNOFF_DIR)/$(TOP)_spare_cells-shift
-HANDOFF_SCAN_SIM      ?= $(BUILD)/spare_cells/scan-shift
+# Hand-off views of release 1.5, from the metal-only stage's final layout, its sign-off and its scan shift
+# simulation, with the spare list. make handoff-1.4, handoff-1.2 and handoff-1.1 build the earlier releases'
+# views from their own layouts into folders of their own.
+HANDOFF_DEF           ?= $(PNR_DIR)/adapt_hold/$(TOP).def
+HANDOFF_GDS           ?= $(PNR_DIR)/adapt_hold/$(TOP).gds
+HANDOFF_NETLIST       ?= $(PNR_DIR)/adapt_hold/$(TOP).v
+HANDOFF_DB            ?= $(PNR_DIR)/results/ihp-sg13g2/$(TOP)/adapt_hold/6_final.odb
+HANDOFF_CHAINS        ?= $(PNR_DIR)/adapt_hold/scan_chains.txt
+HANDOFF_SIGNOFF       ?= $(SIGNOFF_DIR)/$(TOP)_adapt_hold
+HANDOFF_SIGNOFF_SHIFT ?= $(SIGNOFF_DIR)/$(TOP)_adapt_hold-shift
+HANDOFF_SCAN_SIM      ?= $(BUILD)/adapt_hold/scan-shift
 HANDOFF_EXTRA_VIEWS   ?= spare_cells.txt
 include tools/handoff.mk
+
+RELEASE_1_4_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff-1.4 HANDOFF_WORK=$(BUILD)/handoff-1.4-work \
+	HANDOFF_DEF=$(PNR_SC)/$(TOP).def HANDOFF_GDS=$(PNR_SC)/$(TOP).gds HANDOFF_NETLIST=$(PNR_SC)/$(TOP).v \
+	HANDOFF_DB=$(PNR_SC_RESULTS)/6_final.odb HANDOFF_CHAINS=$(PNR_SC)/scan_chains.txt \
+	HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_spare_cells HANDOFF_SIGNOFF_SHIFT=$(SIGNOFF_DIR)/$(TOP)_spare_cells-shift \
+	HANDOFF_SCAN_SIM=$(BUILD)/spare_cells/scan-shift HANDOFF_EXTRA_VIEWS=spare_cells.txt
+
+.PHONY: handoff-1.4
+handoff-1.4:
+	$(MAKE) --no-print-directory handoff $(RELEASE_1_4_HANDOFF)
+	$(MAKE) --no-print-directory handoff-faults $(RELEASE_1_4_HANDOFF)
 
 RELEASE_1_1_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff-1.1 HANDOFF_WORK=$(BUILD)/handoff-1.1-work \
 	HANDOFF_DEF=$(PNR_ECO)/$(TOP).def HANDOFF_GDS=$(PNR_ECO)/$(TOP).gds HANDOFF_NETLIST=$(PNR_ECO)/$(TOP).v \
@@ -207,11 +218,12 @@ eco: routed-parasitics
 # Flags of the whole sign-off run, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Release 1.1, then its ECO (release 1.2), then the spare stage (release 1.4). The ECO's layout is made
-# while release 1.1's whole sign-off runs, release 1.1's shift variant, own checks and hand-off run
-# beside the ECO's whole sign-off, and release 1.2's beside the spare stage and its whole sign-off, so
-# that one whole sign-off runs at a time. Every part runs even when an earlier one fails, and the
-# target fails if any did. A part that ran beside another leaves its log in SIGNOFF_LOGS.
+# Release 1.1, then its ECO (release 1.2), then the spare stage (release 1.4), then the metal-only
+# stage (release 1.5). The ECO's layout is made while release 1.1's whole sign-off runs, release 1.1's
+# shift variant, own checks and hand-off run beside the ECO's whole sign-off, and release 1.2's beside
+# the spare stage and its whole sign-off, so that one whole sign-off runs at a time. Every part runs
+# even when an earlier one fails, and the target fails if any did. A part that ran beside another
+# leaves its log in SIGNOFF_LOGS.
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 
 signoff: synth place
@@ -236,6 +248,10 @@ signoff: synth place
 	wait $$finish || { status=1; echo "signoff: release 1.2's checks failed"; }; \
 	grep -e '^SIGNOFF' -e '^PASS' -e '^FAIL' -e 'handoff:' -e 'equivalence:' $(SIGNOFF_LOGS)/release-1.2-checks.log || true; \
 	$(MAKE) --no-print-directory spare-finish || status=1; \
+	$(MAKE) --no-print-directory hold-synth || status=1; \
+	$(MAKE) --no-print-directory hold-layout || { status=1; echo "signoff: the metal-only stage of release 1.5 stopped"; }; \
+	$(HOLD_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(HOLD_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory hold-finish || status=1; \
 	exit $$status
 
 # Release 1.1's shift variant, own checks and hand-off
@@ -344,7 +360,9 @@ ci:
 	$(MAKE) eco-bench BENCH_CHECKS=lock,design,bench,mutants
 	$(MAKE) eco-sim
 	$(MAKE) spare-bench
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) hold-bench BENCH_CHECKS=lock,design,bench,mutants
+	$(MAKE) hold-sim
+	@echo "ci: 12 passed, 0 failed"
 
 FORCE:
 
@@ -562,9 +580,7 @@ final-spares-fault:
 final-scan-spares-fault:
 	tests/faults/scan_spares/run.sh $(FINAL_NETLIST) $(FINAL_CHAINS)
 
-spare-handoff:
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-faults
+spare-handoff: handoff-1.4
 
 # The spare stage from release 1.2's final design: its layout, the whole sign-off of its configuration,
 # then spare-finish: the shift variant, the own checks, equivalence and the hand-off
@@ -614,3 +630,112 @@ equiv-layout: $(BUILD)/equiv-layout/proved
 eco-equiv-layout: $(BUILD)/equiv-layout-$(ECO_NAME)/proved
 spare-equiv: $(BUILD)/equiv-layout-$(SPARE_NAME)/proved $(BUILD)/equiv-layout-$(SPARE_NAME)-fault/refuted
 equiv-layout-fault: $(BUILD)/equiv-layout-fault/refuted
+
+#
+# Release 1.5: the adaptation hold, a metal-only ECO on release 1.4's final layout
+#
+# The patches in eco/adapt_hold/ go onto a further copy of the tree, after release 1.2's. The copy is
+# the ECO's design: its bench, mutants, four-state bench and equivalence run on it, and it is
+# synthesized as the ECO's reference netlist. The layout stage starts with the flop choice, which
+# needs a spare flop on a leaf that opens on every CTRL write (fbrx_align specification, Release
+# 1.5, Flop choice). Release 1.4 has none, so the stage stops there.
+
+HOLD_NAME    := adapt_hold
+HOLD_DIR     := $(BUILD)/$(HOLD_NAME)
+HOLD_TREE    := $(HOLD_DIR)/tree
+HOLD_DESIGN  := $(HOLD_DIR)/design.json
+HOLD_PATCHES := $(sort $(wildcard eco/$(HOLD_NAME)/*.patch))
+HOLD_CONFIG  := signoff/$(TOP)_$(HOLD_NAME).toml
+HOLD_SIGNOFF  = signoff run $(HOLD_CONFIG) -D build=$(BUILD)
+HOLD_SIGNOFF_OUT := $(SIGNOFF_DIR)/$(TOP)_$(HOLD_NAME)
+HOLD_NETLIST := $(HOLD_DIR)/synth/$(TOP).v
+HOLD_MAKE     = $(MAKE) --no-print-directory DESIGN_JSON=$(HOLD_DESIGN) BUILD=$(HOLD_DIR)
+HOLD_SPARES  := $(HOLD_DIR)/spare_cells_1.4.txt
+HOLD_FLOP    := $(HOLD_DIR)/flop.txt
+
+$(HOLD_DIR)/tree.sha256: FORCE
+	@mkdir -p $(@D)
+	@scripts/content_stamp $@ $(ECO_PATCHES) $(HOLD_PATCHES) scripts/eco_design.py \
+		$$(find $(ECO_COPIED) -type f | sort)
+
+$(HOLD_DESIGN): $(HOLD_DIR)/tree.sha256
+	test -n "$(HOLD_PATCHES)"
+	rm -rf $(HOLD_TREE) $@
+	mkdir -p $(HOLD_TREE)/tests
+	cp -r design.json rtl tb model $(HOLD_TREE)/
+	cp -r tests/cases $(HOLD_TREE)/tests/
+	for patch in $(ECO_PATCHES) $(HOLD_PATCHES); do patch -s -p1 -d $(HOLD_TREE) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(HOLD_TREE)/design.json $(HOLD_TREE) > $@.tmp
+	mv $@.tmp $@
+
+.PHONY: hold-tree hold-synth hold-bench hold-sim hold-xcheck hold-equiv-synth hold-flop hold-flop-fault \
+	hold-layout hold-finish clock-wiring-fault signoff-hold
+hold-tree: $(HOLD_DESIGN)
+
+# The reference netlist of the ECO
+hold-synth: $(HOLD_DESIGN)
+	$(HOLD_MAKE) $(HOLD_NETLIST)
+
+hold-bench: $(HOLD_DESIGN)
+	$(HOLD_SIGNOFF) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/$(HOLD_NAME)-bench
+
+# Every run of the patched bench in the four-state simulator
+HOLD_SIM_TESTS := $(ECO_SIM_TESTS) adapt_hold hold_resets
+
+hold-sim: $(HOLD_DESIGN)
+	$(HOLD_MAKE) sim SIM_BUILD=$(HOLD_DIR)/tb BENCH_FILES="$(addprefix $(HOLD_TREE)/,$(BENCH_FILES))" \
+		SIM_TESTS="$(HOLD_SIM_TESTS)" SIM_PLUSARGS=+cases=$(HOLD_TREE)/tests/cases/
+
+hold-xcheck: $(HOLD_DESIGN)
+	$(HOLD_MAKE) xcheck SIM_BUILD=$(HOLD_DIR)/tb \
+		XCHECK_FILES="$(HOLD_TREE)/tb/fbrx_tb_pkg.sv $(HOLD_TREE)/tb/reset_xcheck_tb.sv"
+
+# The ECO's reference netlist against the patched RTL
+hold-equiv-synth: $(HOLD_DESIGN)
+	$(HOLD_MAKE) equiv-synth
+
+# Release 1.4's spare list, and the spare flop that can hold ADAPT_HOLD
+$(HOLD_SPARES): $(SPARE_LAYOUT)/$(TOP).def $(SPARE_LAYOUT)/scan_chains.txt scripts/spare_list.py
+	mkdir -p $(dir $@)
+	python3 scripts/spare_list.py --def $(SPARE_LAYOUT)/$(TOP).def --chains $(SPARE_LAYOUT)/scan_chains.txt > $@.tmp
+	mv $@.tmp $@
+
+hold-flop: $(HOLD_SPARES)
+	python3 scripts/hold_flop.py --spares $(HOLD_SPARES) --def $(SPARE_LAYOUT)/$(TOP).def > $(HOLD_FLOP).tmp; \
+		status=$$?; mv $(HOLD_FLOP).tmp $(HOLD_FLOP); grep -e '^flop ' -e '^STOP' $(HOLD_FLOP); exit $$status
+
+# The query must choose a flop planted on the CTRL gate's leaf, refuse a list that disagrees with the
+# layout, and stop on release 1.4 as it stands
+hold-flop-fault: $(HOLD_SPARES)
+	tests/faults/hold_flop/run.sh $(HOLD_SPARES) $(SPARE_LAYOUT)/$(TOP).def
+
+# The clock wiring check must pass release 1.4 against itself and fail on a moved clock wire
+clock-wiring-fault:
+	tests/faults/clock_wiring/run.sh $(SPARE_LAYOUT)/$(TOP).def
+
+# The metal-only stage. Only its first step, the flop choice, is written, because no release so far
+# has a spare flop that it can take.
+hold-layout: hold-flop
+	@echo "hold-layout: a spare flop qualifies, but the stage's connection and routing steps are not written yet"
+	@exit 1
+
+# The four-state bench, the reset check and the equivalence of the ECO's RTL, and the own checks'
+# planted faults
+hold-finish:
+	status=0; \
+	$(MAKE) --no-print-directory hold-sim || status=1; \
+	$(MAKE) --no-print-directory hold-xcheck || status=1; \
+	$(MAKE) --no-print-directory hold-equiv-synth || status=1; \
+	$(MAKE) --no-print-directory hold-flop-fault || status=1; \
+	$(MAKE) --no-print-directory clock-wiring-fault || status=1; \
+	exit $$status
+
+# Release 1.5 from release 1.4's final design: the reference netlist, the layout stage, the whole
+# sign-off of its configuration, then hold-finish
+signoff-hold: $(HOLD_DESIGN)
+	status=0; \
+	$(MAKE) --no-print-directory hold-synth || status=1; \
+	$(MAKE) --no-print-directory hold-layout || status=1; \
+	$(HOLD_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(HOLD_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory hold-finish || status=1; \
+	exit $$status
