@@ -701,8 +701,11 @@ $(HOLD_SPARES): $(SPARE_LAYOUT)/$(TOP).def $(SPARE_LAYOUT)/scan_chains.txt scrip
 	mv $@.tmp $@
 
 hold-flop: $(HOLD_SPARES)
-	python3 scripts/hold_flop.py --spares $(HOLD_SPARES) --def $(SPARE_LAYOUT)/$(TOP).def > $(HOLD_FLOP).tmp; \
-		status=$$?; mv $(HOLD_FLOP).tmp $(HOLD_FLOP); grep -e '^flop ' -e '^STOP' $(HOLD_FLOP); exit $$status
+	status=0; \
+	python3 scripts/hold_flop.py --spares $(HOLD_SPARES) --def $(SPARE_LAYOUT)/$(TOP).def > $(HOLD_FLOP).tmp || status=$$?; \
+	mv $(HOLD_FLOP).tmp $(HOLD_FLOP); \
+	grep -e '^flop spare_' -e '^STOP' $(HOLD_FLOP) || tail -n 5 $(HOLD_FLOP); \
+	exit $$status
 
 # The query must choose a flop planted on the CTRL gate's leaf, refuse a list that disagrees with the
 # layout, and stop on release 1.4 as it stands
