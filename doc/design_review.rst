@@ -445,3 +445,90 @@ more faults, rows 24 to 27, and the specification contains their fixes. Run 18a 
 Rows 24, 26 and 27 are closed on release 1.4's release run (run 18f), and row 28 on run 19d with the leaf order
 that it states. Row 25 is covered by the integration notes alone, because release 1.4 makes no metal-only fix and
 no run exercises one.
+
+
+Release 1.5 plan
+================
+
+The release 1.5 plan (*fbrx_align specification*, Release 1.5: adaptation hold for captures) was read against the
+RTL of ``lite_slave``, ``capture_ctrl``, ``delay_loop`` and ``lms_engine``, and the review worked the cases below.
+The scan figures of the plan (4,465 flops, chains of 371 to 376, groups under 35%) were recomputed and hold. The
+specification contains every fix. Rows 29 to 32 are covered on the patched RTL. Rows 33 and 34 concern the layout,
+which release 1.5 does not have (row 35).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - Done gap. With ADAPT_HOLD set and a single capture, the last pair's cycle L ends with ``capture_in_progress``
+       and ``armed`` at 0, while the sticky CAPTURE_DONE loads only at the end of L + 1. In L + 1 the hold is off,
+       ``W`` moves and the LMS takes a sample that lands at L + 5, so DELAY and one coefficient read after
+       CAPTURE_DONE differ from the capture's state.
+     - high
+     - The hold also counts the ``capture_done`` pulse.
+     - The bench run ``adapt_hold`` (case ``hold_capture``), which reads DELAY, GAIN and the taps after
+       CAPTURE_DONE and compares them with the model, whose assertion checks them against the state that formed
+       the last pair.
+   * - 30
+     - First pairs unheld. With ADAPT_HOLD set and CAPTURE_START performed in cycle T, ``W`` and an LMS sample can
+       still move in T, pair 0 can be taken in T + 1, and the new ``W`` reaches ``mu_apply`` only at T + 6, ahead
+       of the Farrow, gain and equalizer stages. Pairs 0 to at least 5 carry another state.
+     - high
+     - An arm with ADAPT_HOLD (its next value, for the arming write) loads the hold-off counter as an invalid
+       observation beat does, and the hold starts in the arm cycle. The specification derives that 20 + TAPS
+       covers the latest update by six cycles.
+     - The bench run ``adapt_hold``: case ``hold_capture`` arms mid-adaptation with ADAPT_HOLD set earlier and
+       with it set in the arming write, and checks pair 0 against the model's held state.
+   * - 31
+     - Read-back gated. Cutting each enable net at the flop's Q also moves the CTRL read multiplexer's pins, so with
+       CTRL = 0x2F and a capture armed a CTRL read returns 0x21, where the patched RTL gives 0x2F.
+     - medium
+     - Only the branch toward the loops moves onto the gate output. The read-back and other ``lite_slave`` loads
+       stay on Q, and the RTL patch is written in that form.
+     - The bench runs ``adapt_hold`` and ``hold_resets`` (CTRL read during a hold). The equivalence job on a
+       layout cannot run without one (row 35).
+   * - 32
+     - Setup threshold. A touched path at 0.60 ns before the patch loses 0.12 ns to a 160 um patch wire and ends
+       at 0.48 ns, under the func goal of 0.531828 ns, while the plan buffered only below 0.5 ns. The ``armed``
+       and ``capturing`` legs also start at the capture stack, farther than the CTRL paths that the plan took as
+       a bound.
+     - medium
+     - Every touched path under 0.65 ns before the change is buffered, and the new paths are judged on sign-off's
+       extraction against the goals.
+     - The goals check of the ECO's configuration. Not run, since there is no layout (row 35).
+   * - 33
+     - Clock wires. The incremental router also moves neighbours and clock trunks, the frozen clock_tree item
+       compares only cells, places and sinks, and the capture goal leaves 10 ps against a reference register that
+       moved by up to 10.8 ps in run 18f.
+     - medium
+     - Every untouched net, the clock nets included, is held as special wiring while the touched nets are routed
+       and spliced in. ``scripts/check_clock_wiring.py`` compares every clock net's wiring with release 1.4's, and
+       the stage re-times the mean arrival and the reference register before the sign-off.
+     - The check passes release 1.4 against itself and fails on a planted moved clock wire and a planted extra
+       pin (``make clock-wiring-fault``). It has no release 1.5 layout to judge (row 35).
+   * - 34
+     - Two hops. Splicing a flop into a chain makes two new scan hops, not one, and each may fall short of the
+       shift-hold goal of 0.092556 ns (release 1.3's hops measured down to 0.065 ns), while a cluster has one
+       ``buf_4`` and two ``inv_2`` that setup repair also draws on.
+     - low
+     - The plan counts and pads both hops.
+     - The goals check on shift hold and the scan shift simulation. Not run, since there is no layout (row 35).
+   * - 35
+     - Found by the stage's first step, not in the plan. The new flop must sit on a leaf whose gate opens in every
+       cycle that performs a CTRL write (the CTRL gate, the core response gate or the core handshake gate). Of
+       release 1.4's 102 spare flops, 58 sit on RUN-enabled leaves, and the two in ``lite_slave`` sit on leaves
+       of the command registers' gate, which opens one cycle before the write is performed. None qualifies, and
+       moving a flop's CLK would change the clock tree.
+     - high
+     - None within release 1.4's base layers. The stage stops at the flop choice, as the plan requires, and no
+       cell or wire is touched. A base-layer revision that places a spare flop on one of the three gates' leaves
+       would let the stage go on.
+     - ``scripts/hold_flop.py`` on release 1.4's final DEF and spare list (run 20), and its planted faults (``make
+       hold-flop-fault``): a flop moved onto the CTRL gate's leaf is chosen, and a list that disagrees with the
+       layout is refused.

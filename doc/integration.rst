@@ -311,14 +311,25 @@ A metal-only fix on this database goes as release 1.2's ECO went:
 8. Hand over the new chain file and generate new test patterns from it. The chain that took the flop is one flop
    longer, so the chip's patterns change with the fix.
 
+A fix can only use a flop whose leaf's gate opens whenever the new register must load. The first fix planned on
+this database, release 1.5's ADAPT_HOLD (CTRL[5]), needs a flop that loads on every CTRL write with strobe 0, so
+its leaf must belong to the CTRL gate (``u_lite.u_ctrl_gate``), the core response gate or the core handshake gate
+of ``lite_slave``. Release 1.4 has no spare flop on any of them. The two spare flops in ``lite_slave`` sit on
+leaves of the command registers' gate, which opens one cycle before a command is performed. The fix was therefore
+not made, and the chain file and the patterns stay release 1.4's. ``make hold-flop`` runs the query
+(``scripts/hold_flop.py``), which lists every spare flop with its gate, its enable and why it does or does not
+qualify.
+
 
 Hand-off
 ========
 
-``make handoff``, which ``make signoff`` runs last, writes every view of release 1.4 into ``build/handoff`` from
-the spare stage's final layout and its sign-off run. ``make handoff-1.2`` and ``make handoff-1.1`` write release
-1.2's and release 1.1's views into ``build/handoff-1.2`` and ``build/handoff-1.1`` from their own final layouts,
-as ``make signoff`` does after each release's sign-off. Release 1.4's views differ from release 1.2's where the
+``make handoff-1.4`` writes every view of release 1.4 into ``build/handoff-1.4`` from the spare stage's final
+layout and its sign-off run, as ``make signoff`` does after that sign-off. ``make handoff`` is kept for the newest
+release, 1.5, whose views would come from the metal-only stage's layout into ``build/handoff``. Release 1.5 has no
+layout, so ``make handoff`` stops on the missing final DEF. ``make handoff-1.2`` and ``make handoff-1.1`` write
+release 1.2's and release 1.1's views into ``build/handoff-1.2`` and ``build/handoff-1.1`` from their own final
+layouts, as ``make signoff`` does after each release's sign-off. Release 1.4's views differ from release 1.2's where the
 spare stage changed the layout: the GDS, the netlist, the SPEF, the models' arcs and the new spare list. Ports,
 pins, the SDC and the chains are the same. The figures of these notes are release 1.1's (run 14) where no other
 run is named, and release 1.4's own figures, the models' arc margins among them, are left to its release notes.

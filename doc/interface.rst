@@ -348,6 +348,13 @@ Bits not listed read 0 and ignore writes.
      - re-arm at the end of each capture
    * -
      -
+     - [5]
+     - ADAPT_HOLD
+     - RW
+     - 0
+     - hold the delay, gain and tap loops for a capture armed while set (release 1.5)
+   * -
+     -
      - [8]
      - CAPTURE_START
      - W1, reads 0
@@ -554,6 +561,35 @@ uses the value that the capture sampled. The last pair of a capture is therefore
 every capture starts again with pair 0 in bank 0, whatever the length of the one before.
 
 
+Adaptation hold
+===============
+
+ADAPT_HOLD (CTRL[5]) was added for release 1.5, in the patched RTL only. Release 1.4's netlist reads 0 in bit 5 and
+ignores writes there. ``rst_n`` clears it like the other CTRL bits, and ``s_axil_aresetn`` alone leaves it. A CTRL
+read returns the written bits [5:0] at all times, so with RUN, the three adapt bits and ADAPT_HOLD set it reads
+0x2F, also during a hold.
+
+A capture armed while ADAPT_HOLD is 1, or by a CTRL write that sets it together with CAPTURE_START, is a held
+capture. From the cycle that performs the arming write on, the delay, gain and tap loops take no update while the
+capture is armed, in progress, in the cycle of the ``capture_done`` pulse, and while STATUS.CAPTURE_DONE is set.
+The arm also loads the hold-off counter with 20 + TAPS (22 at ``TAPS = 2``), or keeps a longer hold-off already
+running, so that pair 0 comes after every update taken before the arm has reached the pairs. Every pair of a held
+capture, pair 0 through the last, is therefore formed with one state, and DELAY, GAIN, EQ_COEF_k and
+DELAY_APPLIED read after CAPTURE_DONE give that state. Clearing CAPTURE_DONE lets the loops take an update in the
+next core cycle. The cycle-by-cycle rules are given in *fbrx_align specification*, Release 1.5.
+
+The usual sequence is:
+
+1. Write CTRL with RUN, the adapt bits and ADAPT_HOLD set (0x2F), or set ADAPT_HOLD in the same write as
+   CAPTURE_START (0x12F).
+2. Write CTRL with CAPTURE_START, if it was not in step 1.
+3. Wait for STATUS.CAPTURE_DONE, read the capture, DELAY, GAIN and EQ_COEF_k.
+4. Write 1 to STATUS.CAPTURE_DONE. The loops resume.
+
+In continuous mode with ADAPT_HOLD set, the capture re-arms at its last pair, so the loops stay held and every
+capture of the series has the same state. With ADAPT_HOLD at 0 the block behaves exactly as release 1.4.
+
+
 Capture memory
 ==============
 
@@ -622,6 +658,19 @@ Where requests meet
    * - ``RUN`` cleared during a capture
      - No pair is valid while ``RUN`` is 0. When ``RUN`` returns, the hold-off loaded in the first RUN cycle runs
        out and the capture goes on with the next valid pair.
+   * - ADAPT_HOLD set while a capture is already armed or in progress
+     - The loops are held from the next core cycle, and no hold-off is loaded. Updates taken up to the cycle of
+       the write still reach the pairs, so pairs taken up to 15 + mc cycles after that write (15 at ``TAPS = 2``)
+       may carry another state. Later pairs carry the held state.
+   * - ADAPT_HOLD cleared during a held capture
+     - The loops may update from the next core cycle, and the capture goes on with the changing state.
+   * - DELAY, GAIN or EQ_COEF_k write during a hold
+     - Performed as usual. The later pairs carry the written value, and a DELAY write can step ``D``, which loads
+       the hold-off counter.
+   * - ADAPT_HOLD set and STATUS.CAPTURE_DONE left set from an earlier capture
+     - The loops are held, also with no capture armed, until CAPTURE_DONE or ADAPT_HOLD is cleared.
+   * - ``RUN`` cleared during a hold
+     - No pair is valid and no loop updates. When ``RUN`` returns, its first cycle loads the hold-off as usual.
    * - ``rst_n`` with a transfer accepted and not yet answered
      - The transfer completes with SLVERR and read data 0.
    * - ``rst_n`` with only one half of a write accepted

@@ -1540,3 +1540,262 @@ data passed through those flops and 10 pads. Release 1.4 has no such shift path.
 The area and utilization are about release 1.3's and must stay within the outline check. The design flops stay at
 4,464, all on release 1.2's 12 chains, within 5% of one another, and each group holds at most 35% of them. Hold
 buffers must stay under 8% of the cell area.
+
+
+Release 1.5: adaptation hold for captures
+=========================================
+
+The coefficient estimator that reads the captures needs every pair of a capture formed with one alignment state,
+and it needs to read that state back afterwards. Up to release 1.4 the delay, gain and tap loops keep adapting
+through a capture. Release 1.5 adds CTRL[5] ADAPT_HOLD, which freezes the three loops for a capture armed while it
+is set. It is planned as a metal-only ECO on release 1.4's final layout, made in Metal1 and above with release
+1.4's spare cells. Releases 1.1, 1.2 and 1.4 stay as they are, and ``make`` still builds them exactly.
+
+The function below is complete in the patched RTL, the model and the testbench. The layout is not. Release 1.4
+has no spare flop on a leaf that can hold the new bit (Flop choice), so the metal-only stage stops at its first
+step, and release 1.5 has no layout (run 20).
+
+Function
+--------
+
+ADAPT_HOLD is a read-write bit like CTRL[4:0]. A CTRL write with byte strobe 0 set, performed in core cycle w,
+loads ``AH(w+1) = wdata[5]``. ``rst_n`` clears it, and ``s_axil_aresetn`` alone leaves it. A CTRL read returns the
+written bits [5:0] at all times, also during a hold.
+
+For each core cycle t we define::
+
+    ah_next(t)  = (CTRL write with strobe 0 performed in t) ? wdata[5] : AH(t)
+    arm(t)      = CAPTURE_START written in t, and armed(t) = 0 and capture_in_progress(t) = 0
+    arm_hold(t) = arm(t) and ah_next(t)
+    hold(t)     = arm_hold(t) or (AH(t) and (armed(t) or capture_in_progress(t) or capture_done(t) or CAPTURE_DONE(t)))
+
+``arm(t)`` is the write that arms a capture. A CAPTURE_START that is ignored because a capture is armed or in
+progress is no arm. ``capture_done(t)`` is the one-cycle pulse in the cycle after the last pair, and
+``CAPTURE_DONE(t)`` is the sticky STATUS bit, which that pulse sets at the end of its cycle.
+
+The hold acts on the loops in two places, and nowhere else:
+
+* In the loop equations DELAY_ADAPT, GAIN_ADAPT and EQ_ADAPT are replaced by ``DELAY_ADAPT and not hold(t)``,
+  ``GAIN_ADAPT and not hold(n)`` and ``EQ_ADAPT and not hold(n)``. So the loop filter updates ``W`` in cycle t only
+  if ``pair_valid(t)`` and ``not hold(t)``, and the LMS engine takes a sample ``v(n+1)`` only if ``not hold(n)``.
+* The hold-off table (Hold-off counter) gains a row. An arm with ``ah_next`` set, ``arm_hold(t)``, loads
+  20 + TAPS, as an invalid observation beat does. The counter takes the larger of this and its own value, so a
+  longer hold-off already running is kept.
+
+Bus writes to DELAY, GAIN and EQ_COEF_k act as usual during a hold. They set the register, and a DELAY write can
+step ``D``, which loads the hold-off counter as before. The hold changes no read-back value. DELAY, GAIN,
+EQ_COEF_k, DELAY_APPLIED and the STATUS fields show the registers as they are.
+
+With ADAPT_HOLD at 0, ``hold`` and ``arm_hold`` stay 0 and the block is exactly release 1.4. With ADAPT_HOLD at 1
+and CAPTURE_DONE set by an earlier capture and not yet cleared, the loops are held even with no capture armed,
+until software clears CAPTURE_DONE or ADAPT_HOLD.
+
+Note that the hold-off counter is clocked only while ``RUN`` is 1, so an arm with ``RUN`` at 0 loads nothing. No
+pair is valid until ``RUN`` returns, and the first RUN cycle loads D + 20 + TAPS, which is longer.
+
+A held capture, step by step
+----------------------------
+
+ADAPT_HOLD is set, and the write that sets CAPTURE_START is performed in cycle T:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycle
+     - What happens
+   * - T - 1
+     - The last cycle in which a loop update can be taken. Its ``W`` update lands at the end of T - 1, and its LMS
+       sample updates the accumulator at the end of T + 2 and the coefficient at the end of T + 3.
+   * - T
+     - ``arm_hold`` and ``hold`` are 1. The hold-off counter is loaded with at least 20 + TAPS, so ``HO(T+1)`` is
+       at least 22 at ``TAPS = 2``. The split works on the last ``W`` and may step ``D``, which loads its own
+       hold-off.
+   * - T + 1 to pair 0
+     - ``armed`` holds the loops. Pair 0 is taken in the first cycle P0 with a valid pair and no pending step,
+       at the earliest T + 21 + TAPS.
+   * - P0 + 1 to L
+     - ``capture_in_progress`` holds the loops. L is the cycle of the last pair.
+   * - L + 1
+     - The ``capture_done`` pulse holds the loops, and sets CAPTURE_DONE at the end of the cycle.
+   * - L + 2 to C
+     - CAPTURE_DONE holds the loops. Software reads DELAY, GAIN and EQ_COEF_k and clears CAPTURE_DONE by a STATUS
+       write performed in cycle C.
+   * - C + 1
+     - The hold is off, and the loops may take an update in this cycle.
+
+The load of 20 + TAPS covers every update in flight at the arm, so ``D + 20 + TAPS`` is not needed. We count from
+the last cycle that can take an update, T - 1, to the first pair that carries its effect:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Update taken in T - 1
+     - Reaches the pair in
+     - At TAPS = 2
+   * - ``W``, through ``D`` to the ring read (cycle T + 1) and then 14 + mc cycles
+     - T + 15 + mc
+     - T + 15
+   * - ``W``, through ``s`` and ``mu`` to the Farrow (cycle T + 5) and then 10 + mc cycles
+     - T + 15 + mc
+     - T + 15
+   * - tap ``c_k``, applied at the end of T + 3, then 3 cycles to ``y``
+     - T + 7
+     - T + 7
+   * - gain ``g``, applied at the end of T + 3, then 5 cycles to ``y`` through tap 0 and TAPS - 1 more through the
+       oldest tap
+     - T + 8 + TAPS
+     - T + 10
+
+A step of ``D`` that the last ``W`` causes happens in cycle T and reaches the pair in T + 15 + mc as well. Since
+``mc`` is below TAPS, the latest of these is before T + 15 + TAPS. The first valid pair after the load is in cycle
+T + 21 + TAPS or later, so every pair of the capture, pair 0 included, comes at least six cycles after the last
+update has reached the pair. ``W`` stays fixed from T on, so ``D``, ``s`` and ``mu`` do not change after T + 1.
+
+Pair 0 through the last pair are therefore formed with one state: ``W``, ``D``, ``s``, ``mu``, the gain and the taps
+as they stand from the end of T + 3. Read after CAPTURE_DONE, DELAY, GAIN, EQ_COEF_k and DELAY_APPLIED give that
+state, unless software wrote one of them in between.
+
+Other cases
+-----------
+
+* ADAPT_HOLD set in the arming write (CTRL written with RUN, the adapt bits, ADAPT_HOLD and CAPTURE_START
+  together): ``ah_next`` is 1 in T, so the capture is held exactly as above.
+* ADAPT_HOLD cleared in the arming write: ``ah_next`` is 0, so neither the hold nor the hold-off load applies.
+* Continuous mode: the capture re-arms at its last pair, so ``armed`` is 1 from L + 1 and the loops stay held
+  while the captures follow one another. Only the first arm loads the hold-off. Every capture of the series is
+  formed with the same state, until CONTINUOUS or ADAPT_HOLD is cleared and the last capture is acknowledged.
+* ADAPT_HOLD set by a write performed in cycle S while a capture is already armed or in progress: there is no
+  arm, so nothing is loaded, and the loops are held from S + 1. Updates taken up to cycle S still land. A ``W``
+  update of S reaches the pair in S + 16 + mc, and an LMS sample of S reaches ``y`` by S + 9 + TAPS, so the pairs
+  taken up to cycle S + 15 + mc may carry a state that differs from the held one (up to S + 15 at ``TAPS = 2``).
+  Pairs from S + 16 + TAPS on are formed with the held state.
+* ADAPT_HOLD cleared by a write performed in cycle X during a hold: the loops may update from X + 1, and pairs
+  from X + 16 + mc on may carry a new state.
+* ``RUN`` at 0 during a hold: no pair is valid, so no loop updates anyway. The hold stays as long as its
+  conditions do, and the first RUN cycle loads D + 20 + TAPS as usual.
+* ``rst_n`` clears ADAPT_HOLD with the rest of CTRL and ends any capture, so the hold ends with the reset.
+  ``s_axil_aresetn`` alone leaves ADAPT_HOLD, the capture and the hold as they are.
+
+Logic
+-----
+
+ADAPT_HOLD is one flop in ``lite_slave`` on the core clock, loaded with CTRL[4:0]. ``lite_slave`` already has
+``armed``, ``capture_in_progress``, ``capture_done`` and the sticky bits, so it forms ``arm_hold`` and ``hold``
+from them and the command registers. The hold gates the three adapt enables only on their branch toward the
+loops (``delay_adapt``, ``gain_adapt`` and ``eq_adapt``). The CTRL read mux stays on the flops' outputs, so a CTRL
+read during a hold returns the written value (0x2F with RUN, the three adapt bits and ADAPT_HOLD set).
+``arm_hold`` joins the hold-off counter's load condition in ``delay_loop`` as a fifth load with the observation
+gap's value. The RTL patch is written in this form, so that a netlist change made in the same form is the same
+function, gate for gate.
+
+Estimate: one flop, a ``mux2_1`` for its load where its leaf opens on more than CTRL writes, about 5 gates for
+``hold``, 2 for ``arm_hold``, 1 or 2 into the hold-off load, 3 gate pairs for the enables and about 10 for the
+read-back bit in ``core_rdata[5]``'s input, about 30 spare gates in all, plus hold pads.
+
+Flop choice
+-----------
+
+The new flop must load on every CTRL write, so its leaf's gate enable must be 1 in every core cycle that performs
+a CTRL write with strobe 0. Moving a spare flop's CLK to another leaf would change the clock tree, so only a spare
+flop already on such a leaf can serve. From ``lite_slave``, these gates qualify:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Gate
+     - Enable
+     - Flop's D
+   * - ``u_lite.u_ctrl_gate``
+     - CTRL write with strobe 0
+     - ``cmd_wdata[5]`` directly
+   * - ``u_lite.u_core_response_gate``
+     - ``done``, 1 in every cycle that performs a register access
+     - the spare ``mux2_1``, selected by the CTRL write with strobe 0
+   * - ``u_lite.u_core_control_gate``
+     - a change of the handshake state, 1 in every cycle with ``cmd_valid``, since ``accept`` is 0 then
+     - the spare ``mux2_1``, as above
+
+The command registers' gate ``u_lite.u_command_gate`` does not qualify. It opens on ``accept``, in the cycle before
+the command is performed, and is closed in the cycle that performs it. A RUN-enabled leaf never qualifies, since a
+CTRL write with RUN at 0 would be lost.
+
+Release 1.4's spare list places 102 spare flops, 58 of them on RUN-enabled leaves. The only two in ``lite_slave``
+(``spare_x07_y08_sdfrbpq_1_0`` and ``spare_x08_y08_sdfrbpq_1_0``) sit on leaves of ``u_lite.u_command_gate``, and
+none sits on a leaf of the three gates above. ``scripts/hold_flop.py`` makes this query on the final DEF and the
+spare list. It finds no qualifying flop, so the stage stops there, as the plan requires, and no cell or wire of
+release 1.4 is touched (run 20). Release 1.5 needs a spare flop on one of the three gates' leaves, which only a
+new base-layer revision can place. Until then it is open.
+
+Metal-only build
+----------------
+
+``eco/adapt_hold/`` holds the RTL, testbench, model and case changes as one set of patches. ``make`` applies it after
+``eco/capture_length/`` to a further copy of the tree, synthesizes that copy as the ECO's reference netlist and runs
+the ECO's bench, mutants, four-state bench and equivalence on it.
+
+Had a flop qualified, the stage on release 1.4's final database would follow the integration notes' steps of a
+metal-only fix:
+
+1. Every cell is locked, and only spare cells are connected, chosen by query near the nets that they join. No cell
+   is added, removed, moved or resized, and the fill stays.
+2. The flop's D goes to the new logic, its RESET_B to the core reset net of its neighbours, and its SCD and SCE into
+   the chain next to a flop on its own leaf, with SCE on that flop's scan-enable net. Both new scan hops are padded
+   with ``buf_4`` or ``inv_2`` pairs as needed, since release 1.3's hops measured down to 0.065 ns of hold before
+   pads.
+3. Only the touched nets are routed. Every other net, the clock nets included, is held as special wiring in a
+   scratch session from the DEF, the touched nets are routed on Metal1 to Metal5, and their wiring is spliced into
+   the patched DEF. A touched net that cannot route frees the fewest neighbours, never a clock net.
+4. Every touched path whose slack was under 0.65 ns before the change is buffered with a cluster's ``buf_4``,
+   since a 160 um patch wire from a spare ``nand2_1`` costs about 0.12 ns at the slow corner. The result is judged
+   on sign-off's extraction against the goals.
+5. Antennas are repaired by routing only, and the GDS is written as a new variant of the flow.
+
+``scripts/check_clock_wiring.py`` compares every clock net's wiring with release 1.4's and must fail on a planted
+moved clock wire (``make clock-wiring-fault``), and the stage times the mean clock arrival and the port budgets'
+reference register before the whole sign-off.
+
+Scan checks
+-----------
+
+A used spare flop counts as a design flop: on a chain, in the chain file and in the shares. The spare population
+shrinks by exactly the used cells, and a used spare off the chains fails the scan check. The chain that takes the
+flop is one flop longer, so the chains run from 371 to 376 flops, 4,465 design flops in all, and no group holds
+more than 35% of them.
+
+Equivalence
+-----------
+
+The paired job runs on a copy of the final netlist with the unused ``spare_x*`` cells taken out after the
+structural step, against the ECO's synthesized netlist. The used cells keep their instance names, and the used flop
+is paired with the RTL's ADAPT_HOLD register by a written correspondence. A planted wrong gate in the ECO logic must
+be refuted. The ECO's synthesized netlist is proved against the patched RTL by ``make hold-equiv-synth``, which runs.
+The layout's job cannot run, since there is no layout.
+
+Sign-off targets
+----------------
+
+``signoff/fbrx_align_adapt_hold.toml`` includes the locked limits. Its frozen table starts from release 1.4's final
+layout and keeps the ports, pins, pin order, outline, placement, base layers and clock tree, with no exceptions. Its
+goals:
+
+* No cell is added, removed, moved or resized.
+* At most twice the estimated nets are routed again (the estimate is written in the run record before a run).
+* In every mode the worst setup at the slow corner and the worst hold at the fast corner are at most 0.010 ns below
+  release 1.4's (run 19d): func 0.531828 / 0.076596, shift 5.437458 / 0.092556, capture 1.258727 / 0.092553 ns.
+* The clock skew is at most 0.6 ns.
+* Power and drop within 1% of run 19d (56.86 mW functional, 36.19 mW shift).
+
+Release 1.5 is signed off only by ``SIGNOFF PASS`` with the release bars and a clean ``make signoff``. Without a
+layout, every layout check of this configuration fails, and ``signoff/pending`` lists them with that cause.
+
+Budgets
+-------
+
+The new paths run from registers in ``lite_slave`` and ``capture_ctrl`` (the ``armed`` and ``capturing`` legs start
+at the capture stack's west mouth) to the hold gates, and on to the delay loop's and the LMS engine's enables and
+the hold-off load. No sink and no clock wire would change, so insertion, skew and the port budgets' reference
+register would stay release 1.4's. Scan: 4,465 design flops, the longest chain 376 against the shortest 371
+(1.3%). Power and drop within 1% of run 19d. Area unchanged, since no cell is added.
