@@ -362,7 +362,10 @@ ci:
 	$(MAKE) spare-bench
 	$(MAKE) hold-bench BENCH_CHECKS=lock,design,bench,mutants
 	$(MAKE) hold-sim
-	@echo "ci: 12 passed, 0 failed"
+	$(MAKE) hold-model
+	$(MAKE) hold-sim-fault
+	$(MAKE) hold-model-fault
+	@echo "ci: 15 passed, 0 failed"
 
 FORCE:
 
@@ -668,7 +671,7 @@ $(HOLD_DESIGN): $(HOLD_DIR)/tree.sha256
 	python3 scripts/eco_design.py $(HOLD_TREE)/design.json $(HOLD_TREE) > $@.tmp
 	mv $@.tmp $@
 
-.PHONY: hold-tree hold-synth hold-bench hold-sim hold-xcheck hold-equiv-synth hold-flop hold-flop-fault \
+.PHONY: hold-tree hold-synth hold-bench hold-sim hold-model hold-sim-fault hold-model-fault hold-xcheck hold-equiv-synth hold-flop hold-flop-fault \
 	hold-layout hold-finish clock-wiring-fault signoff-hold
 hold-tree: $(HOLD_DESIGN)
 
@@ -689,6 +692,35 @@ hold-sim: $(HOLD_DESIGN)
 hold-xcheck: $(HOLD_DESIGN)
 	$(HOLD_MAKE) xcheck SIM_BUILD=$(HOLD_DIR)/tb \
 		XCHECK_FILES="$(HOLD_TREE)/tb/fbrx_tb_pkg.sv $(HOLD_TREE)/tb/reset_xcheck_tb.sv"
+
+# The patched model's own checks, and every case of the copy written again by the model and compared
+hold-model: $(HOLD_DESIGN)
+	cd $(HOLD_TREE) && python3 model/fbrx_model.py --self-test
+	cd $(HOLD_TREE) && python3 model/gen_cases.py --check
+
+# Without the capture_done pulse in the hold, the bench run adapt_hold must fail on the patched RTL
+# and the model must stop on its held-state assertion (design review, row 29)
+hold-sim-fault: $(HOLD_DESIGN)
+	rm -rf $(HOLD_DIR)/fault
+	mkdir -p $(HOLD_DIR)/fault
+	cp -r $(HOLD_TREE) $(HOLD_DIR)/fault/tree
+	patch -s -p1 -d $(HOLD_DIR)/fault/tree < tests/faults/hold_done.patch
+	python3 scripts/eco_design.py $(HOLD_DIR)/fault/tree/design.json $(HOLD_DIR)/fault/tree > $(HOLD_DIR)/fault/design.json
+	if $(MAKE) --no-print-directory sim DESIGN_JSON=$(HOLD_DIR)/fault/design.json BUILD=$(HOLD_DIR)/fault \
+		SIM_BUILD=$(HOLD_DIR)/fault/tb BENCH_FILES="$(addprefix $(HOLD_DIR)/fault/tree/,$(BENCH_FILES))" \
+		SIM_TESTS=adapt_hold SIM_PLUSARGS=+cases=$(HOLD_DIR)/fault/tree/tests/cases/; \
+	then echo "hold-sim-fault: adapt_hold passed without the capture_done pulse in the hold"; exit 1; fi
+	grep -m 2 '^ERROR' $(HOLD_DIR)/fault/tb/poppy/logs/adapt_hold.log
+
+hold-model-fault: $(HOLD_DESIGN)
+	rm -rf $(HOLD_DIR)/model-fault
+	mkdir -p $(HOLD_DIR)/model-fault
+	cp -r $(HOLD_TREE)/model $(HOLD_DIR)/model-fault/
+	patch -s -p1 -d $(HOLD_DIR)/model-fault < tests/faults/model_hold_done.patch
+	if python3 $(HOLD_DIR)/model-fault/model/gen_cases.py --only hold_capture --out $(HOLD_DIR)/model-fault/cases \
+		> $(HOLD_DIR)/model-fault/gen.log 2>&1; \
+	then echo "hold-model-fault: the model wrote hold_capture without the capture_done pulse in the hold"; exit 1; fi
+	grep -m 1 '^AssertionError' $(HOLD_DIR)/model-fault/gen.log
 
 # The ECO's reference netlist against the patched RTL
 hold-equiv-synth: $(HOLD_DESIGN)
@@ -727,6 +759,9 @@ hold-layout: hold-flop
 hold-finish:
 	status=0; \
 	$(MAKE) --no-print-directory hold-sim || status=1; \
+	$(MAKE) --no-print-directory hold-model || status=1; \
+	$(MAKE) --no-print-directory hold-sim-fault || status=1; \
+	$(MAKE) --no-print-directory hold-model-fault || status=1; \
 	$(MAKE) --no-print-directory hold-xcheck || status=1; \
 	$(MAKE) --no-print-directory hold-equiv-synth || status=1; \
 	$(MAKE) --no-print-directory hold-flop-fault || status=1; \

@@ -482,7 +482,7 @@ which release 1.5 does not have (row 35).
      - high
      - An arm with ADAPT_HOLD (its next value, for the arming write) loads the hold-off counter as an invalid
        observation beat does, and the hold starts in the arm cycle. The specification derives that 20 + TAPS
-       covers the latest update by six cycles.
+       covers the latest update by seven cycles.
      - The bench run ``adapt_hold``: case ``hold_capture`` arms mid-adaptation with ADAPT_HOLD set earlier and
        with it set in the arming write, and checks pair 0 against the model's held state.
    * - 31

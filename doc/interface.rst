@@ -660,8 +660,8 @@ Where requests meet
        out and the capture goes on with the next valid pair.
    * - ADAPT_HOLD set while a capture is already armed or in progress
      - The loops are held from the next core cycle, and no hold-off is loaded. Updates taken up to the cycle of
-       the write still reach the pairs, so pairs taken up to 15 + mc cycles after that write (15 at ``TAPS = 2``)
-       may carry another state. Later pairs carry the held state.
+       the write still reach the pairs, so pairs taken up to 14 + TAPS cycles after that write (16 at
+       ``TAPS = 2``) may carry another state. Later pairs carry the held state.
    * - ADAPT_HOLD cleared during a held capture
      - The loops may update from the next core cycle, and the capture goes on with the changing state.
    * - DELAY, GAIN or EQ_COEF_k write during a hold

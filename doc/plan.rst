@@ -1637,9 +1637,10 @@ the last cycle that can take an update, T - 1, to the first pair that carries it
    * - ``W``, through ``D`` to the ring read (cycle T + 1) and then 14 + mc cycles
      - T + 15 + mc
      - T + 15
-   * - ``W``, through ``s`` and ``mu`` to the Farrow (cycle T + 5) and then 10 + mc cycles
-     - T + 15 + mc
-     - T + 15
+   * - ``W``, through ``s`` and ``mu`` to the Farrow (cycle T + 5), then 10 + mc cycles through the centre tap and
+       TAPS - 1 - mc more through the oldest tap
+     - T + 14 + TAPS
+     - T + 16
    * - tap ``c_k``, applied at the end of T + 3, then 3 cycles to ``y``
      - T + 7
      - T + 7
@@ -1648,14 +1649,16 @@ the last cycle that can take an update, T - 1, to the first pair that carries it
      - T + 8 + TAPS
      - T + 10
 
-A step of ``D`` that the last ``W`` causes happens in cycle T and reaches the pair in T + 15 + mc as well. Since
-``mc`` is below TAPS, the latest of these is before T + 15 + TAPS. The first valid pair after the load is in cycle
-T + 21 + TAPS or later, so every pair of the capture, pair 0 included, comes at least six cycles after the last
-update has reached the pair. ``W`` stays fixed from T on, so ``D``, ``s`` and ``mu`` do not change after T + 1.
+A step of ``D`` that the last ``W`` causes happens in cycle T and reaches the pair in T + 15 + mc, which is earlier.
+The latest of these is T + 14 + TAPS. The first valid pair after the load is in cycle T + 21 + TAPS or later, so
+every pair of the capture, pair 0 included, comes at least seven cycles after the last update has reached every
+tap. ``W`` stays fixed from T on, so ``D``, ``s`` and ``mu`` do not change after T + 1, and their four delayed copies
+not after T + 4.
 
 Pair 0 through the last pair are therefore formed with one state: ``W``, ``D``, ``s``, ``mu``, the gain and the taps
-as they stand from the end of T + 3. Read after CAPTURE_DONE, DELAY, GAIN, EQ_COEF_k and DELAY_APPLIED give that
-state, unless software wrote one of them in between.
+as they stand from the end of T + 4. Read after CAPTURE_DONE, DELAY, GAIN, EQ_COEF_k and DELAY_APPLIED give that
+state, unless software wrote one of them in between. The loop pipelines stand still while ``RUN`` is 0, so where
+``RUN`` pauses these cycles count RUN cycles.
 
 Other cases
 -----------
@@ -1668,11 +1671,11 @@ Other cases
   formed with the same state, until CONTINUOUS or ADAPT_HOLD is cleared and the last capture is acknowledged.
 * ADAPT_HOLD set by a write performed in cycle S while a capture is already armed or in progress: there is no
   arm, so nothing is loaded, and the loops are held from S + 1. Updates taken up to cycle S still land. A ``W``
-  update of S reaches the pair in S + 16 + mc, and an LMS sample of S reaches ``y`` by S + 9 + TAPS, so the pairs
-  taken up to cycle S + 15 + mc may carry a state that differs from the held one (up to S + 15 at ``TAPS = 2``).
-  Pairs from S + 16 + TAPS on are formed with the held state.
-* ADAPT_HOLD cleared by a write performed in cycle X during a hold: the loops may update from X + 1, and pairs
-  from X + 16 + mc on may carry a new state.
+  update of S reaches every tap by S + 15 + TAPS, and an LMS sample of S reaches ``y`` by S + 9 + TAPS, so the
+  pairs taken up to cycle S + 14 + TAPS may carry a state that differs from the held one (up to S + 16 at
+  ``TAPS = 2``). Pairs from S + 15 + TAPS on are formed with the held state.
+* ADAPT_HOLD cleared by a write performed in cycle X during a hold: the loops may update from X + 1. An LMS sample
+  of X + 1 reaches ``y`` in X + 9, so pairs from X + 9 on may carry a new state.
 * ``RUN`` at 0 during a hold: no pair is valid, so no loop updates anyway. The hold stays as long as its
   conditions do, and the first RUN cycle loads D + 20 + TAPS as usual.
 * ``rst_n`` clears ADAPT_HOLD with the rest of CTRL and ends any capture, so the hold ends with the reset.
