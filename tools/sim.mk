@@ -65,6 +65,9 @@ sim-verilator: $(SIM_VERILATOR_BIN)
 
 SIM_POPPY_DIR := $(SIM_BUILD)/poppy
 
+# The log of run $(2) of the four-state simulator in the bench build folder $(1)
+sim_log = $(1)/poppy/logs/$(2).log
+
 $(SIM_POPPY_DIR)/bench.f: $(BENCH_FILES) $(SIM_RTL)
 	mkdir -p $(SIM_POPPY_DIR)
 	printf '%s\n' --timescale 1ns/1ps +define+FUNCTIONAL $(BENCH_FILES) $(SIM_RTL) $(SIM_MODELS) > $@
