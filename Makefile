@@ -710,7 +710,7 @@ hold-sim-fault: $(HOLD_DESIGN)
 		SIM_BUILD=$(HOLD_DIR)/fault/tb BENCH_FILES="$(addprefix $(HOLD_DIR)/fault/tree/,$(BENCH_FILES))" \
 		SIM_TESTS=adapt_hold SIM_PLUSARGS=+cases=$(HOLD_DIR)/fault/tree/tests/cases/; \
 	then echo "hold-sim-fault: adapt_hold passed without the capture_done pulse in the hold"; exit 1; fi
-	grep -m 2 '^ERROR' $(HOLD_DIR)/fault/tb/poppy/logs/adapt_hold.log
+	grep -m 2 '^ERROR' $(call sim_log,$(HOLD_DIR)/fault/tb,adapt_hold)
 
 hold-model-fault: $(HOLD_DESIGN)
 	rm -rf $(HOLD_DIR)/model-fault
