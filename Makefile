@@ -672,7 +672,7 @@ $(HOLD_DESIGN): $(HOLD_DIR)/tree.sha256
 	mv $@.tmp $@
 
 .PHONY: hold-tree hold-synth hold-bench hold-sim hold-model hold-sim-fault hold-model-fault hold-xcheck hold-equiv-synth hold-flop hold-flop-fault \
-	hold-layout hold-finish clock-wiring-fault signoff-hold
+	used-spare-fault hold-layout hold-finish clock-wiring-fault signoff-hold
 hold-tree: $(HOLD_DESIGN)
 
 # The reference netlist of the ECO
@@ -744,6 +744,10 @@ hold-flop: $(HOLD_SPARES)
 hold-flop-fault: $(HOLD_SPARES)
 	tests/faults/hold_flop/run.sh $(HOLD_SPARES) $(SPARE_LAYOUT)/$(TOP).def
 
+# The scan scripts must count a used spare flop on a chain as a design flop and fail one left off the chains
+used-spare-fault:
+	tests/faults/used_spare/run.sh $(SPARE_LAYOUT)/$(TOP).v $(SPARE_LAYOUT)/scan_chains.txt
+
 # The clock wiring check must pass release 1.4 against itself and fail on a moved clock wire
 clock-wiring-fault:
 	tests/faults/clock_wiring/run.sh $(SPARE_LAYOUT)/$(TOP).def
@@ -765,6 +769,7 @@ hold-finish:
 	$(MAKE) --no-print-directory hold-xcheck || status=1; \
 	$(MAKE) --no-print-directory hold-equiv-synth || status=1; \
 	$(MAKE) --no-print-directory hold-flop-fault || status=1; \
+	$(MAKE) --no-print-directory used-spare-fault || status=1; \
 	$(MAKE) --no-print-directory clock-wiring-fault || status=1; \
 	exit $$status
 
