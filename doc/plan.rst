@@ -1766,7 +1766,10 @@ Scan checks
 A used spare flop counts as a design flop: on a chain, in the chain file and in the shares. The spare population
 shrinks by exactly the used cells, and a used spare off the chains fails the scan check. The chain that takes the
 flop is one flop longer, so the chains run from 371 to 376 flops, 4,465 design flops in all, and no group holds
-more than 35% of them.
+more than 35% of them. The scan scripts of release 1.4 already count a used spare flop this way. ``make used-spare-fault`` uses
+one spare flop as a register in a copy of release 1.4's final netlist and chain file, spliced next to a flop on its
+own leaf, and the scan check counts 4,465 design flops and 101 spares with that chain one flop longer. The same flop
+left off the chains fails the scan check, the shift simulation's input stage and the hand-off chain writer.
 
 Equivalence
 -----------
