@@ -13,6 +13,14 @@ read back over AXI4-Lite and streamed out on AXI4-Stream. It is one flat block i
 
 ## Targets and results
 
+**Release 1.5 is not signed off, and it has no layout.** It adds CTRL[5] ADAPT_HOLD, which freezes the delay,
+gain and tap loops for a capture armed while it is set, and was planned as a metal-only change of release 1.4's
+layout. The patched RTL, model, vector cases and bench are complete, and the sign-off command's bench, coverage
+and mutants checks pass on them. The layout stage stops at its first step: the new bit must load on every CTRL
+write, and none of release 1.4's 102 spare flops sits on a clock leaf that opens on every CTRL write, while moving
+a flop's clock pin would change the clock tree (run 20, `runs/r20_release_1_5_flop_choice.rst`, and
+`doc/release_1.5.rst`). Release 1.4 stays the newest signed-off release, and the table below is its own.
+
 Release 1.4 is built from commit `a681f92`. It adds 1,506
 spare cells in 108 clusters to release 1.2's final layout, for a later metal-only fix: release 1.3's spare gates
 and ties, and 102 spare flops held in reset on gated-clock leaves and off the scan chains. No cell of release 1.2
@@ -50,12 +58,14 @@ project's own checks, the equivalence checks and the hand-offs of all three rele
 
 ## What is closed and what is open
 
-**Sign-off command.** In run 19d, `make signoff` gave `SIGNOFF PASS fbrx_align: 29 passed`, `SIGNOFF PASS
+**Sign-off command.** Release 1.5's configuration gives `SIGNOFF OPEN fbrx_align_adapt_hold: 6 passed` (run
+20b): lock, design, size, bench, coverage and mutants pass, and every check that needs a layout stands open in
+`signoff/pending` with the cause above. In run 19d, `make signoff` gave `SIGNOFF PASS fbrx_align: 29 passed`, `SIGNOFF PASS
 fbrx_align_capture_length: 30 passed` and `SIGNOFF PASS fbrx_align_spare_cells: 30 passed` with `--record`, and
 ended with exit 0. Releases 1.1 and 1.2 kept their figures and records. On the same build, `signoff run
 signoff/fbrx_align_spare_cells.toml --release` gave `SIGNOFF PASS fbrx_align_spare_cells: 31 passed` (record 21 of 21) and ended with exit 0: release 1.4 is signed off. Release 1.4's frozen check passes all
 eight items, so release 1.2's ports, pins, pin order, outline, placement, clock tree and logic are kept but for the
-spare cells, and its goals check passes all 15 goals. `signoff/pending` holds no row.
+spare cells, and its goals check passes all 15 goals. `signoff/pending` holds no row of releases 1.1, 1.2 or 1.4.
 
 **Own checks.** The shift variants of all three configurations pass, and on all three final layouts so do the scan
 shift simulation through every chain, scan shares and chain lengths, the shift-hold proof, clock insertion and skew
@@ -68,6 +78,10 @@ frozen at commit `d10be23`; the RTL of releases 1.2 and 1.4 is that RTL with `ec
 
 Still open or weak:
 
+- Release 1.5 has no layout and is not signed off (above). Its metal-only stage is written only up to the flop
+  choice, and the clock wiring check (`scripts/check_clock_wiring.py`) has only release 1.4 to compare with
+  itself, where it passes, and its planted faults, where it fails. A spare flop on a leaf of the CTRL, core
+  response or core handshake gate needs a new base-layer revision.
 - Capture setup at the slow corner of release 1.4 meets its goal by 2.3 ps only (1.2687 against 1.2664 ns), and
   the margin rests on sign-off's choice of reference register. No path changed, but the spare flops and their
   leaves' later edge still move the capture mean clock arrival, by about 1.5 ps, and the port budgets' reference,
@@ -87,15 +101,15 @@ Still open or weak:
 
 ## Hand-off
 
-`make handoff`, which `make signoff` runs last, writes release 1.4's views into `build/handoff` from the spare
-stage's final layout: the GDS, a LEF abstract, Liberty timing models of functional mode at the slow, typical and
+`make handoff-1.4`, which `make signoff` runs after release 1.4's sign-off, writes release 1.4's views into
+`build/handoff-1.4` from the spare stage's final layout: the GDS, a LEF abstract, Liberty timing models of functional mode at the slow, typical and
 fast corners and of scan shift at the slow and fast corners, the final netlist with scan and spares, the scan chain
 file, SPEF per corner, SDC per mode, the clock insertion figures, timing and IR reports for both modes with the
 worst register-to-register paths, the scan shift results, the comparison of every model arc with the block's own
 timing and the spare list (`spare_cells.txt`, each spare's place, and each flop's clock gate, its enable and its
 tie). `make handoff-faults` checks that the comparison rejects planted
 faults. `make handoff-1.2` and `make handoff-1.1` write the earlier releases' views into `build/handoff-1.2` and
-`build/handoff-1.1`. `doc/integration.rst` describes the views, the spare cells and how a metal-only fix uses
+`build/handoff-1.1`. `make handoff` is kept for release 1.5 and stops, since release 1.5 has no layout. `doc/integration.rst` describes the views, the spare cells and how a metal-only fix uses
 them, and the rule for on-chip variation that the chip applies to the models.
 
 ## Layout of the repository
@@ -108,9 +122,9 @@ them, and the rule for on-chip variation that the chip applies to the models.
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the functional, shift and capture modes |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree, repair, routing, ECO and spare-cell scripts |
-| `eco/` | release 1.2's change to the RTL, bench, model and cases, as patches on a copy of the tree |
-| `scripts/` | the project's own checks of targets that the sign-off command does not measure, the spare plan and the spare netlist strip |
-| `signoff/` | the sign-off configurations of releases 1.1, 1.2 (the ECO) and 1.4 (the spare cells), the specification's limits and the open items |
+| `eco/` | the changes of releases 1.2 (`capture_length/`) and 1.5 (`adapt_hold/`) to the RTL, bench, model and cases, as patches on copies of the tree |
+| `scripts/` | the project's own checks of targets that the sign-off command does not measure, the spare plan, its leaf delay fit, the spare netlist strip and the metal-only stage's flop choice |
+| `signoff/` | the sign-off configurations of releases 1.1, 1.2 (the ECO), 1.4 (the spare cells) and 1.5 (the adaptation hold), the specification's limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `tests/` | test vectors (`cases/`) and planted faults for the project's own checks (`faults/`) |
@@ -127,8 +141,10 @@ The test command, which CI runs, is:
 It runs the testbench with mutants through the sign-off command, synthesis, the flow through global placement,
 the equivalence checker on the placed netlist, the early sign-off on the placed design, the project's own checks,
 the four-state reset check, the ECO configuration's lock, design, bench and mutants on the patched copy, the patched
-bench in the four-state simulator, and release 1.4's configuration's lock, design and bench. A clean clone of
-`a681f92` ran it in 14 min, at low priority beside a release run.
+bench in the four-state simulator, release 1.4's configuration's lock, design and bench, and for release 1.5 its
+configuration's lock, design and bench on its patched copy, that copy's bench in the four-state simulator, the
+model's self-test and cases, and the two planted hold faults. A clean clone of `3e8e523` ran it in 16 min
+(964 s, `ci: 15 passed, 0 failed`), at low priority beside a release run.
 
 `make signoff` is the one way the signed-off layouts are made. From a clean checkout it synthesizes, runs the flow
 to GDS, extracts the routed design with the sign-off command's parasitics check (`make eco`, into
@@ -140,8 +156,11 @@ equivalence and hand-off run beside it. Next it plans and makes the spare stage 
 checks) and runs its whole sign-off, while release 1.2's shift variant, own checks, four-state bench, equivalence
 and hand-off run beside them (`make eco-finish`), and last release 1.4's shift variant, own checks, equivalence and
 hand-off (`make spare-finish`). It took 2 hours 25 minutes on ten threads in run 19d and ended with exit 0.
+Last it synthesizes release 1.5's patched copy and starts its metal-only stage (`make hold-layout`), which stops at
+the flop choice, runs release 1.5's whole sign-off, which ends open, and its bench, model, equivalence and planted
+faults (`make hold-finish`). Since release 1.5 has no layout, `make signoff` now ends with exit 1 (run 20c).
 `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars. `make sim` runs release
-1.1's bench in the simulator, `make eco-sim` release 1.2's, `make eco-bench` release 1.2's through the sign-off
-command, and `python3 model/gen_cases.py --check` checks the vectors against the model. `make view-compare` times
+1.1's bench in the simulator, `make eco-sim` release 1.2's, `make hold-sim` release 1.5's, `make eco-bench` and
+`make hold-bench` release 1.2's and 1.5's through the sign-off command, and `python3 model/gen_cases.py --check` checks the vectors against the model. `make view-compare` times
 release 1.1's final layout on the layout flow platform's older timing views against the kit's, as figures only.
