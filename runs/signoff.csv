@@ -18,6 +18,13 @@ fbrx_align,setup_slack_ns,0.541898
 fbrx_align,synth_cells,38669
 fbrx_align,timed_endpoints,44961
 fbrx_align,wire_length_um,2.86141e+06
+fbrx_align_adapt_hold,bench_cycles,12293
+fbrx_align_adapt_hold,bench_samples_per_cycle,1
+fbrx_align_adapt_hold,bench_shift_end_ns,58740
+fbrx_align_adapt_hold,bench_shift_start_ns,50620
+fbrx_align_adapt_hold,bench_window_end_ns,105749
+fbrx_align_adapt_hold,bench_window_start_ns,4199.7
+fbrx_align_adapt_hold,synth_cells,38717
 fbrx_align_capture_length,bench_cycles,12293
 fbrx_align_capture_length,bench_samples_per_cycle,1
 fbrx_align_capture_length,bench_shift_end_ns,58740
