@@ -46,7 +46,12 @@ Results
 =======
 
 Run 20a is the flop query on release 1.4's final layout (run 19d), and run 20b is every step of release 1.5 that
-needs no layout, on the same build (``runs/r20_release_1_5_flop_choice.rst``).
+needs no layout, on the same build (``runs/r20_release_1_5_flop_choice.rst``). Run 20c, ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of ``e71a396``, rebuilt releases 1.1, 1.2 and 1.4 with ``SIGNOFF PASS``
+(29, 30 and 30 passed), their records unchanged and release 1.4's final DEF byte for byte run 19d's, and stopped at
+release 1.5's flop choice. Run 20d ran release 1.5's part of ``make signoff`` on the final commit ``e6ba1de`` in the
+same build: ``SIGNOFF OPEN fbrx_align_adapt_hold: 6 passed``, every own check and planted fault passing, and exit 2
+from the flop choice alone.
 
 =================================================  ==================================  ==================================
 item                                               target                              result

@@ -8,7 +8,8 @@ at its first step: release 1.4 has no spare flop on a leaf that opens on every C
 moving a spare flop's CLK. No cell or wire of release 1.4 was touched, and release 1.5 has no layout.
 
 Run 20a is the flop query on run 19d's final layout. Run 20b is the patched tree's own checks and the release 1.5
-configuration's sign-off without a layout, on the same build.
+configuration's sign-off without a layout, on the same build. Run 20c is ``make signoff`` from a fresh clone, and run
+20d release 1.5's part of it on the final commit.
 
 Estimate
 --------
@@ -114,6 +115,42 @@ CAPTURE_START written with strobes 0010, whose bit 5 then decides the hold in pl
 now arms that way with and without ADAPT_HOLD set, and that draw is caught. The gate-level runs of the synthesized
 netlist pass, and only the final netlist's item is open. Every check that needs the layout is open under
 ``signoff/pending``.
+
+The whole build (runs 20c and 20d)
+----------------------------------
+
+Run 20c is ``make signoff SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`` on a fresh clone of ``e71a396``, whose release
+1.5 tree still lacked the bench patch. It rebuilt releases 1.1, 1.2 and 1.4 and ended after 8,465 s with exit 2:
+
+.. code-block:: text
+
+   SIGNOFF PASS fbrx_align: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fbrx_align_capture_length: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS fbrx_align_spare_cells: 30 passed; not applicable: rebuilt, levels, faults, record
+   STOP no spare flop sits on a qualifying leaf: 102 spare flops, 58 on RUN-enabled leaves, 44 on other gates, ...
+   signoff: the metal-only stage of release 1.5 stopped
+   SIGNOFF FAIL fbrx_align_adapt_hold (not signed off): 3 passed; failed: bench, coverage, mutants, gatesim, record; ...
+
+Release 1.4's final DEF and netlist are byte for byte run 19d's, its mean clock arrival reads 1.888189 and
+1.889697 ns as before, and the records of releases 1.1, 1.2 and 1.4 are unchanged. Release 1.5's sign-off failed
+its bench because that commit's patched tree still had release 1.2's bench (``registers`` expected CTRL 0x1E), and
+its record check because ``--record`` wrote the configuration's first figures under a pending row. Both were
+mended (``a1ce4f0``, ``e6ba1de``).
+
+Run 20d pulled that clone to ``e6ba1de`` and ran ``make signoff-hold SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`` on the
+same build, which is release 1.5's part of ``make signoff``. It ended after 576 s with exit 2, from the flop choice
+alone:
+
+.. code-block:: text
+
+   STOP no spare flop sits on a qualifying leaf: ...
+   N/A   record       7 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN fbrx_align_adapt_hold (not signed off): 6 passed; open: gatesim, equiv, rtl, structure, ...
+   equivalence: proved in 30 s
+
+Its four-state bench passed all 14 runs, the model's self-test and all eight cases passed, both planted hold faults
+were caught, the reset check passed, and the flop query's (6), used spare's (9) and clock wiring's (5) fault runs
+passed. The seven figures are committed in ``runs/signoff.csv``.
 
 Leaf delay constant of the spare plan
 -------------------------------------

@@ -40,3 +40,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 19d,a681f92 (stage inputs equal to 69a5bd2 but a comment),"release 1.4 (make signoff --record from a fresh clone: release 1.1, the ECO, the spare stage; signoff --release on release 1.4)",+0.542,0,+0.087,0,0,757429,51150,"make signoff exit 0 in 8,690 s: releases 1.1 and 1.2 SIGNOFF PASS (29, 30 passed, records unchanged), spare configuration SIGNOFF PASS (30 passed; goals 15 of 15, capture setup at slow 1.2687 against 1.2664, reference u_lms.product_qi[17]); frozen 8 of 8, cells added 1398, moved 0, removed 0, resized 0, nets rerouted 509; final DEF equal to run 19c's; mean clock arrival +1.51 ps (run 18f +1.84); own checks, spare, scan and strip faults pass; equivalence of the final netlist without spares proved in 3 s, planted gate refuted; --release SIGNOFF PASS (31 passed, record 21 of 21) in 1,868 s, exit 0"
 20a,8496b31 (on run 19d's layout),"release 1.5 metal-only stage, first step: the flop choice (make hold-flop) on release 1.4's final DEF and spare list",,,,,,,,"STOP: none of 102 spare flops sits on a leaf of the CTRL, core response or core handshake gate (58 on RUN-enabled leaves; the two in lite_slave on the command gate, which opens one cycle before the write); no cell or wire touched; list and layout agree on all 102; design review row 35"
 20b,a1ce4f0 (patched tree; layouts of run 19d),"release 1.5 without a layout: synthesis of the patched copy, its equivalence, four-state bench, model, planted faults, whole sign-off of fbrx_align_adapt_hold",,,,,,,38717,"38717 cells and 4465 registers after synthesis; synthesized netlist proved against the patched RTL in 27 s; 14 of 14 four-state runs pass; model self-test and 8 cases pass; both planted hold faults caught; SIGNOFF OPEN fbrx_align_adapt_hold: 6 passed (bench 16 of 16, coverage 99.72/99.65%, mutants 30 of 30 and 20 of 20), every layout check open under signoff/pending"
+20c,e71a396,"make signoff --record from a fresh clone (releases 1.1, 1.2, 1.4, and release 1.5's flop choice and configuration)",+0.542,0,+0.087,0,0,757429,51150,"make signoff exit 2 in 8,465 s: releases 1.1, 1.2 and 1.4 SIGNOFF PASS (29, 30, 30 passed), records unchanged; release 1.4's final DEF and netlist equal to run 19d's; hold-layout STOP at the flop choice; fbrx_align_adapt_hold SIGNOFF FAIL (3 passed; bench, coverage, mutants and gatesim on the commit's release 1.2 bench, record under a stale pending row)"
+20d,e6ba1de (run 20c's build),make signoff-hold --record: release 1.5's part of make signoff on the final commit,,,,,,,38717,"exit 2 in 576 s from the flop choice (STOP); fbrx_align_adapt_hold SIGNOFF OPEN, 6 passed (bench 16 of 16, coverage, mutants), 7 figures recorded; 14 of 14 four-state runs; model and 8 cases pass; planted hold faults caught; reset check passes; synthesized netlist proved in 30 s; flop query, used spare and clock wiring fault runs pass (6, 9, 5)"

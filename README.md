@@ -59,8 +59,10 @@ project's own checks, the equivalence checks and the hand-offs of all three rele
 ## What is closed and what is open
 
 **Sign-off command.** Release 1.5's configuration gives `SIGNOFF OPEN fbrx_align_adapt_hold: 6 passed` (run
-20b): lock, design, size, bench, coverage and mutants pass, and every check that needs a layout stands open in
-`signoff/pending` with the cause above. In run 19d, `make signoff` gave `SIGNOFF PASS fbrx_align: 29 passed`, `SIGNOFF PASS
+20d, on commit `e6ba1de`): lock, design, size, bench, coverage and mutants pass, and every check that needs a layout
+stands open in `signoff/pending` with the cause above. Run 20c, `make signoff` on a fresh clone of `e71a396`,
+rebuilt releases 1.1, 1.2 and 1.4 with `SIGNOFF PASS` (29, 30 and 30 passed), records unchanged and release 1.4's
+final layout byte for byte run 19d's, and stopped at release 1.5's flop choice. In run 19d, `make signoff` gave `SIGNOFF PASS fbrx_align: 29 passed`, `SIGNOFF PASS
 fbrx_align_capture_length: 30 passed` and `SIGNOFF PASS fbrx_align_spare_cells: 30 passed` with `--record`, and
 ended with exit 0. Releases 1.1 and 1.2 kept their figures and records. On the same build, `signoff run
 signoff/fbrx_align_spare_cells.toml --release` gave `SIGNOFF PASS fbrx_align_spare_cells: 31 passed` (record 21 of 21) and ended with exit 0: release 1.4 is signed off. Release 1.4's frozen check passes all
@@ -158,7 +160,7 @@ and hand-off run beside them (`make eco-finish`), and last release 1.4's shift v
 hand-off (`make spare-finish`). It took 2 hours 25 minutes on ten threads in run 19d and ended with exit 0.
 Last it synthesizes release 1.5's patched copy and starts its metal-only stage (`make hold-layout`), which stops at
 the flop choice, runs release 1.5's whole sign-off, which ends open, and its bench, model, equivalence and planted
-faults (`make hold-finish`). Since release 1.5 has no layout, `make signoff` now ends with exit 1 (run 20c).
+faults (`make hold-finish`). Since release 1.5 has no layout, `make signoff` now fails, and make ends with exit 2 (run 20c).
 `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars. `make sim` runs release
 1.1's bench in the simulator, `make eco-sim` release 1.2's, `make hold-sim` release 1.5's, `make eco-bench` and
