@@ -152,6 +152,10 @@ Its four-state bench passed all 14 runs, the model's self-test and all eight cas
 were caught, the reset check passed, and the flop query's (6), used spare's (9) and clock wiring's (5) fault runs
 passed. The seven figures are committed in ``runs/signoff.csv``.
 
+Run 20e, ``signoff run signoff/fbrx_align_spare_cells.toml --release`` on run 20c's build at ``3223a29``, gave
+``SIGNOFF PASS fbrx_align_spare_cells: 31 passed`` with exit 0 in 2,281 s, so release 1.4 stays signed off with
+release 1.5's commits in place.
+
 Leaf delay constant of the spare plan
 -------------------------------------
 

@@ -62,7 +62,9 @@ project's own checks, the equivalence checks and the hand-offs of all three rele
 20d, on commit `e6ba1de`): lock, design, size, bench, coverage and mutants pass, and every check that needs a layout
 stands open in `signoff/pending` with the cause above. Run 20c, `make signoff` on a fresh clone of `e71a396`,
 rebuilt releases 1.1, 1.2 and 1.4 with `SIGNOFF PASS` (29, 30 and 30 passed), records unchanged and release 1.4's
-final layout byte for byte run 19d's, and stopped at release 1.5's flop choice. In run 19d, `make signoff` gave `SIGNOFF PASS fbrx_align: 29 passed`, `SIGNOFF PASS
+final layout byte for byte run 19d's, and stopped at release 1.5's flop choice. On that build `signoff run
+signoff/fbrx_align_spare_cells.toml --release` at `3223a29` again gave `SIGNOFF PASS fbrx_align_spare_cells: 31
+passed` (run 20e). In run 19d, `make signoff` gave `SIGNOFF PASS fbrx_align: 29 passed`, `SIGNOFF PASS
 fbrx_align_capture_length: 30 passed` and `SIGNOFF PASS fbrx_align_spare_cells: 30 passed` with `--record`, and
 ended with exit 0. Releases 1.1 and 1.2 kept their figures and records. On the same build, `signoff run
 signoff/fbrx_align_spare_cells.toml --release` gave `SIGNOFF PASS fbrx_align_spare_cells: 31 passed` (record 21 of 21) and ended with exit 0: release 1.4 is signed off. Release 1.4's frozen check passes all
@@ -146,7 +148,8 @@ the four-state reset check, the ECO configuration's lock, design, bench and muta
 bench in the four-state simulator, release 1.4's configuration's lock, design and bench, and for release 1.5 its
 configuration's lock, design and bench on its patched copy, that copy's bench in the four-state simulator, the
 model's self-test and cases, and the two planted hold faults. A clean clone of `3e8e523` ran it in 16 min
-(964 s, `ci: 15 passed, 0 failed`), at low priority beside a release run.
+(964 s, `ci: 15 passed, 0 failed`), and one of `6026d5f` in 24 min (1,425 s), both at low priority beside a release
+run on ten threads.
 
 `make signoff` is the one way the signed-off layouts are made. From a clean checkout it synthesizes, runs the flow
 to GDS, extracts the routed design with the sign-off command's parasitics check (`make eco`, into
