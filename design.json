@@ -66,7 +66,8 @@
       "+test=readback",
       "+test=busy_bank",
       "+test=registers",
-      "+test=shift"
+      "+test=shift",
+      "+test=capture_length"
     ]
   },
   "spec": "doc/plan.rst",

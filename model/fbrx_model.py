@@ -24,8 +24,10 @@ ADDR_LOOP_GAINS = 0x014
 ADDR_GAIN = 0x018
 ADDR_EQ_COEF = 0x020
 ADDR_CAPTURE = 0x030
+ADDR_CAPTURE_LENGTH = 0x038
 
-CAPTURE_PAIRS = 4096
+PAIRS_PER_BANK = 512
+BANKS_RESET = 7
 
 # History slots before t0, more than the deepest look-back (D = 1023 plus the d_err stages)
 HISTORY = 1100
@@ -99,6 +101,8 @@ class Registers:
     ki: int = 12
     gain_step: int = 10
     eq_step: int = 12
+    banks: int = BANKS_RESET
+    banks_written: bool = False
     coef: list = field(default_factory=list)
 
     def __post_init__(self):
@@ -127,6 +131,9 @@ class Registers:
             self.coef[0] = (signed16(data), signed16(data >> 16))
         elif ADDR_EQ_COEF <= address < ADDR_EQ_COEF + 4 * self.taps:
             self.coef[1 + (address - ADDR_EQ_COEF) // 4] = (signed16(data), signed16(data >> 16))
+        elif address == ADDR_CAPTURE_LENGTH:
+            self.banks = data & 7
+            self.banks_written = True
         else:
             raise ValueError(f"the model takes no configuration write to 0x{address:04x}")
 
@@ -222,10 +229,11 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
     steps = [regs.gain_step] + [regs.eq_step] * taps
     enables = [regs.gain_adapt] + [regs.eq_adapt] * taps
 
-    # Capture state
+    # Capture state, with the length taken at pair 0 for the whole capture
     armed = regs.armed
     busy = False
     count = 0
+    length = PAIRS_PER_BANK * (BANKS_RESET + 1)
     captures = 0
     pairs = []
 
@@ -380,9 +388,11 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
                         and min(max(word >> 14, 1), 1023) != applied)
         if valid and (busy or (armed and not step_request)):
             index = count if busy else 0
-            pairs.append(Pair(t, index, (d_i, d_q), (o_i, o_q), index == CAPTURE_PAIRS - 1))
+            if index == 0:
+                length = PAIRS_PER_BANK * (regs.banks + 1)
+            pairs.append(Pair(t, index, (d_i, d_q), (o_i, o_q), index == length - 1))
             count = index + 1
-            if index == CAPTURE_PAIRS - 1:
+            if index == length - 1:
                 busy = False
                 armed = continuous
                 captures += 1
@@ -423,6 +433,9 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
     for k in range(taps):
         final[ADDR_EQ_COEF + 4 * k] = (coef_i[k + 1] & 0xFFFF) | (coef_q[k + 1] & 0xFFFF) << 16
     final[ADDR_CAPTURE] = count | captures << 16
+    # Compared only where the configuration writes it, so that the older cases keep their files
+    if regs.banks_written:
+        final[ADDR_CAPTURE_LENGTH] = regs.banks
     return Result(pairs, final, record if trace else {}, cycles)
 
 

@@ -39,10 +39,15 @@ class Case:
     preset_gain: bool = True
     seed: int = 1
     gaps: list = field(default_factory=list)
+    banks: int = model.BANKS_RESET
 
     @property
     def loop_gains(self):
         return self.kp | self.ki << 4 | self.gain_step << 8 | self.eq_step << 12
+
+    @property
+    def capture_pairs(self):
+        return model.PAIRS_PER_BANK * (self.banks + 1)
 
 
 CASES = [
@@ -74,6 +79,12 @@ CASES = [
          "Largest loop delay (L = 1024, D = 1023), so the ring reads the oldest word. "
          "One capture.",
          ki=0, seed=5),
+    Case("short_captures", 6000, [(0, 100.8), (300, 100.8), (2300, 101.8)], 0.0,
+         "Continuous captures of two banks (CAPTURE_LENGTH 1, 1,024 pairs). Each capture "
+         "ends with TLAST on pair 1023 and the next one starts again at pair 0. The true "
+         "delay ramps by one sample, so a step of D becomes due during a capture and comes "
+         "in the cycle after that short capture's last pair.",
+         ki=0, continuous=True, seed=6, banks=1),
 ]
 
 
@@ -125,6 +136,8 @@ def config_writes(case):
         gain = 1 / CHANNEL_GAIN
         writes.append((model.ADDR_GAIN, (round(gain.real * 16384) & 0xFFFF)
                        | (round(gain.imag * 16384) & 0xFFFF) << 16))
+    if case.banks != model.BANKS_RESET:
+        writes.append((model.ADDR_CAPTURE_LENGTH, case.banks))
     ctrl = 0x10F | (0x10 if case.continuous else 0)
     writes.append((model.ADDR_CTRL, ctrl))
     return writes
@@ -206,6 +219,10 @@ def describe(case, taps, stim, result):
         f"  DELAY       start {truth[0] + case.start_offset:.4f} (L - 1 {case.start_offset:+.2f})",
         f"  GAIN        {'1 / channel gain' if case.preset_gain else 'reset value'}",
         f"  CTRL        CONTINUOUS {int(case.continuous)}, every loop adapting",
+    ]
+    if case.banks != model.BANKS_RESET:
+        lines.append(f"  CAPTURE_LENGTH  BANKS {case.banks}, {case.capture_pairs} pairs a capture")
+    lines += [
         "",
         "Results",
         "  error power per 1000 captured pairs (dB below the reference):",
@@ -242,7 +259,8 @@ def events(case, result):
     ends = [p.cycle for p in result.pairs if p.last]
     lines.append("  pair 0 of a capture at cycle " + ", ".join(str(c) for c in starts))
     if ends:
-        lines.append("  pair 4095 of a capture at cycle " + ", ".join(str(c) for c in ends))
+        lines.append(f"  pair {case.capture_pairs - 1} of a capture at cycle "
+                     + ", ".join(str(c) for c in ends))
     for t in range(1, len(applied)):
         if applied[t] != applied[t - 1]:
             lines.append(f"  D {applied[t - 1]} -> {applied[t]} at cycle {t}, capture in "

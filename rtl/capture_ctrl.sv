@@ -1,9 +1,9 @@
 // Capture controller. Valid pairs are numbered from the first one after a
-// capture is armed, written into the eight single-port banks (pair p in bank
-// p[11:9]) and sent out on the pair stream in the same order. Bus reads of the
-// capture memory use any cycle in which their bank is not written, and a
-// reference-word read keeps the observation half of the same SRAM word for the
-// read that normally follows it.
+// capture is armed, written into the first 1 to 8 single-port banks (pair p in
+// bank p[11:9]), as many as the capture length gives, and sent out on the pair
+// stream in the same order. Bus reads of the capture memory use any cycle in
+// which their bank is not written, and a reference-word read keeps the
+// observation half of the same SRAM word for the read that normally follows it.
 
 module capture_ctrl (
     input  logic         clk,
@@ -11,6 +11,7 @@ module capture_ctrl (
     input  logic         scan_en,
     input  logic         continuous,
     input  logic         capture_start,
+    input  logic [2:0]   capture_length,
     input  logic         pair_valid,
     input  logic         step_request,
     input  logic [31:0]  d_err,
@@ -39,13 +40,14 @@ module capture_ctrl (
     // Capture sequencing
     logic        capturing;
     logic [11:0] pair_index;
+    logic [2:0]  length_copy;
     logic        take;
     logic        take_last;
     logic        start;
 
     // A capture never starts in a cycle in which D steps, so its pairs stay consecutive
     assign take = pair_valid & (capturing | (armed & ~step_request));
-    assign take_last = take & capturing & (pair_index == 12'd4095);
+    assign take_last = take & capturing & (pair_index == {length_copy, 9'd511});
     assign start = capture_start & ~armed & ~capturing;
     assign capture_in_progress = capturing;
 
@@ -63,6 +65,7 @@ module capture_ctrl (
             armed <= 1'b0;
             capturing <= 1'b0;
             pair_index <= '0;
+            length_copy <= 3'd7;
             capture_count <= '0;
             captures_done <= '0;
             capture_done <= 1'b0;
@@ -79,8 +82,14 @@ module capture_ctrl (
             else if (take_last)
                 capturing <= 1'b0;
 
-            if (take)
+            if (take_last)
+                pair_index <= '0;
+            else if (take)
                 pair_index <= pair_index + 12'd1;
+
+            // The length is sampled with pair 0 and holds for the whole capture
+            if (take & armed)
+                length_copy <= capture_length;
 
             if (take & armed)
                 capture_count <= 13'd1;

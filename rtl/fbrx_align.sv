@@ -178,6 +178,7 @@ module fbrx_align #(
     logic                   capture_done;
     logic [12:0]            capture_count;
     logic [15:0]            captures_done;
+    logic [2:0]             capture_length;
 
     // Memory buses
     logic [1:0]             ring_wr_en;
@@ -329,6 +330,7 @@ module fbrx_align #(
         .eq_adapt            (eq_adapt),
         .continuous          (continuous),
         .capture_start       (capture_start),
+        .capture_length      (capture_length),
         .kp                  (kp),
         .ki                  (ki),
         .gain_step           (gain_step),
@@ -488,6 +490,7 @@ module fbrx_align #(
         .scan_en             (scan_en),
         .continuous          (continuous),
         .capture_start       (capture_start),
+        .capture_length      (capture_length),
         .pair_valid          (pair_valid),
         .step_request        (step_request),
         .d_err               (d_err),

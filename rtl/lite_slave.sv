@@ -37,6 +37,7 @@ module lite_slave #(
     output logic                 eq_adapt,
     output logic                 continuous,
     output logic                 capture_start,
+    output logic [2:0]           capture_length,
     output logic [3:0]           kp,
     output logic [3:0]           ki,
     output logic [3:0]           gain_step,
@@ -555,6 +556,7 @@ module lite_slave #(
             6'd7: register_value = {{12{ted[19]}}, ted};
             6'd12: register_value = {captures_done, 3'd0, capture_count};
             6'd13: register_value = {21'd0, holdoff};
+            6'd14: register_value = {29'd0, capture_length};
             default: begin
                 for (int tap = 0; tap < TAPS; tap++) begin
                     if (word == 6'(8 + tap))
@@ -585,6 +587,18 @@ module lite_slave #(
             core_resp <= slave_error ? RESP_SLVERR : RESP_OKAY;
             core_rdata <= (cmd_write | slave_error) ? 32'd0 : register_value;
         end
+    end
+
+    // Capture length in banks, on the response clock, which runs in every cycle that performs a write
+    logic length_write;
+
+    assign length_write = register_write & (word == 6'd14) & cmd_wstrb[0];
+
+    always_ff @(posedge response_core_clk or negedge rst_n) begin
+        if (!rst_n)
+            capture_length <= 3'd7;
+        else if (length_write)
+            capture_length <= cmd_wdata[2:0];
     end
 
 endmodule

@@ -18,6 +18,7 @@ package fbrx_tb_pkg;
     localparam logic [15:0] REG_EQ_COEF       = 16'h0020;
     localparam logic [15:0] REG_CAPTURE       = 16'h0030;
     localparam logic [15:0] REG_HOLDOFF       = 16'h0034;
+    localparam logic [15:0] REG_CAPTURE_LENGTH = 16'h0038;
     localparam logic [15:0] CAPTURE_MEMORY    = 16'h8000;
 
     // CTRL fields
@@ -44,6 +45,7 @@ package fbrx_tb_pkg;
     localparam logic [31:0] LOOP_GAINS_RESET = 32'h0000_CAC8;
     localparam logic [31:0] GAIN_RESET       = 32'h0000_4000;
     localparam int          D_RESET          = 64;
+    localparam logic [31:0] BANKS_RESET      = 32'd7;
 
     localparam int PAIRS_PER_CAPTURE = 4096;
     localparam int PAIRS_PER_BANK    = 512;
@@ -53,6 +55,11 @@ package fbrx_tb_pkg;
 
     // Armed by the bench once the core reset has acted, and disarmed for scan shift
     bit port_conflict_check = 1'b0;
+
+    // Pairs in a capture of BANKS + 1 banks
+    function automatic int capture_pairs(int banks);
+        return PAIRS_PER_BANK * (banks + 1);
+    endfunction
 
     function automatic logic [15:0] eq_coef_address(int k);
         return REG_EQ_COEF + 16'(4 * k);

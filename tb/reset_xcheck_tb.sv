@@ -1,4 +1,5 @@
-// Four-state check that no control output of fbrx_align is unknown once both resets have acted
+// Four-state check that no control output of fbrx_align, and no copy of the capture length, is unknown once
+// both resets have acted
 
 `timescale 1ns/1ps
 
@@ -93,6 +94,17 @@ module reset_xcheck_tb;
         end
     end
 
+    // BANKS in the register file and its copy in the capture controller reach no output until a capture
+    // ends, so they are looked at inside
+    always @(negedge clk) begin
+        if (core_cycle >= JUDGE_FROM && $isunknown({dut.u_lite.capture_length, dut.u_capture.length_copy})) begin
+            failures++;
+            if (failures <= 10)
+                $display("ERROR %0d ns cycle %0d (resets %b %b): BANKS %b, capture length copy %b", $time, core_cycle,
+                         rst_n, s_axil_aresetn, dut.u_lite.capture_length, dut.u_capture.length_copy);
+        end
+    end
+
     initial begin
         wait (core_cycle == RESET_CYCLES);
         @(negedge clk);
@@ -103,7 +115,7 @@ module reset_xcheck_tb;
         if (failures == 0) begin
             $display("XCHECK PASS");
         end else begin
-            $error("%0d cycles with an unknown control output", failures);
+            $error("%0d cycles with an unknown control output or capture length", failures);
             $display("XCHECK FAIL");
         end
         $finish;
