@@ -182,9 +182,9 @@ pnr-clock-checks:
 	grep -m1 "faults in the clock tree" $(PNR_LOGS)/4_clock_checks_fault.log
 	grep "Clock tree checks:" $(PNR_LOGS)/4_clock_checks.log
 
-# Picture of a final design, by default release 1.4's with its spare cells shown
-PNR_IMAGE_DEF       ?= $(PNR_DIR)/spare_cells/fbrx_align.def
-PNR_IMAGE_HIGHLIGHT ?= spare_x*
+# Picture of a final design, by default the flow's, with no cells highlighted
+PNR_IMAGE_DEF       ?= $(PNR_ECO)/fbrx_align.def
+PNR_IMAGE_HIGHLIGHT ?=
 pnr-layout-image:
 	@test -n "$(PNR_VIEWER)" || { echo "openroad is not installed"; exit 1; }
 	@test -f $(PNR_IMAGE_DEF) || { echo "no final design: run make signoff first"; exit 1; }
@@ -194,6 +194,9 @@ pnr-layout-image:
 	  $(abspath flow/layout_image.tcl) > $(PNR_LOGS)/6_layout_image.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/6_layout_image.log; exit 1; }
 
+# The rules below made the ECO and metal-only stages of releases 1.2 to 1.5 on the tree of commit
+# 0d82f99. No target of the Makefile calls them now.
+#
 # Release 1.2 ECO, the capture length, on the final design of release 1.1 as a
 # variant of its own. The first stage makes the change and routes it; the
 # second repairs what it reaches on sign-off's extraction of the first, which

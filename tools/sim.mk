@@ -4,7 +4,7 @@ SIM_BUILD   ?= build/tb
 SIM_THREADS ?= 4
 PDK_ROOT    ?= /opt/pdk
 
-SIM_TESTS     ?= workload gaps delay_ramp delay_min delay_max core_reset bus_reset readback busy_bank registers shift
+SIM_TESTS     ?= workload gaps delay_ramp delay_min delay_max core_reset bus_reset readback busy_bank registers shift capture_length
 SIM_PERIOD_NS := 8.695
 
 # Further plusargs of every run, such as the test case folder of a patched copy
