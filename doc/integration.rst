@@ -97,7 +97,8 @@ Test
 ====
 
 ``test_mode`` selects the scan modes and ``scan_en`` selects shift. In test mode both resets pass straight to the
-reset pins, so the tester must hold them inactive (high) during shift. Every SRAM is disabled in test mode. Their
+reset pins. Both resets are held inactive during shift. In capture they change only while ``clk`` is held low, at
+least one full period (20 ns) before its next rising edge. Every SRAM is disabled in test mode. Their
 BIST inputs are tied off inside the block, so the chip has no memory test access through this block.
 
 The tester must follow the protocol of the specification (Modes and scan test protocol). ``test_mode`` changes only

@@ -34,7 +34,8 @@ input and output delay is 0 ns for every port, so hold is checked with data chan
      - in
      - none
      - north, centre
-     - asynchronous, synchronized inside
+     - asynchronous, synchronized inside. Both resets are held inactive during shift. In capture they change
+       only while ``clk`` is held low, at least one full period (20 ns) before its next rising edge.
    * - ``s_axis_ref_tdata``
      - 32
      - in
@@ -88,7 +89,8 @@ input and output delay is 0 ns for every port, so hold is checked with data chan
      - in
      - none
      - north, east of centre
-     - asynchronous, synchronized inside
+     - asynchronous, synchronized inside. Both resets are held inactive during shift. In capture they change
+       only while ``clk`` is held low, at least one full period (20 ns) before its next rising edge.
    * - ``s_axil_awaddr``
      - 16
      - in

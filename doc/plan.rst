@@ -583,8 +583,9 @@ The tester follows this protocol:
    ``clk``. Without the pause a change of ``scan_en`` in the low phase of ``clk`` could cut a delayed high phase and
    give an extra or a double edge on G1 and G2. On the built tree G2's clock pins see the edge 6.06 ns after port
    ``clk`` on average at the slow corner (run 08), well inside the 20 ns pause.
-2. Both resets are held inactive during shift. In test mode they reach the reset pins directly, so a reset pulse in
-   shift would clear the chains.
+2. Both resets are held inactive during shift. In capture they change only while ``clk`` is held low, at least one
+   full period (20 ns) before its next rising edge. In test mode they reach the reset pins directly, so a reset
+   pulse in shift would clear the chains, and a reset edge near a capture edge would race it.
 3. In shift, every edge of ``clk`` reaches G0, then G1 one step later, then G2 two steps later.
 4. A capture pulse is one edge of ``clk`` for all groups, as in any launch-off-capture scheme. The registers at the
    SRAM outputs capture whatever the disabled macros drive, so the pattern generator masks them.
