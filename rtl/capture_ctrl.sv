@@ -4,6 +4,8 @@
 // stream in the same order. Bus reads of the capture memory use any cycle in
 // which their bank is not written, and a reference-word read keeps the
 // observation half of the same SRAM word for the read that normally follows it.
+// Pair 0 waits while a read of bank 0 waits, which gives that read a free cycle
+// between the captures of a one-bank continuous series.
 
 module capture_ctrl (
     input  logic         clk,
@@ -44,9 +46,10 @@ module capture_ctrl (
     logic        take;
     logic        take_last;
     logic        start;
+    logic        first_bank_read_waits;
 
     // A capture never starts in a cycle in which D steps, so its pairs stay consecutive
-    assign take = pair_valid & (capturing | (armed & ~step_request));
+    assign take = pair_valid & (capturing | (armed & ~step_request & ~first_bank_read_waits));
     assign take_last = take & capturing & (pair_index == {length_copy, 9'd511});
     assign start = capture_start & ~armed & ~capturing;
     assign capture_in_progress = capturing;
@@ -201,6 +204,7 @@ module capture_ctrl (
     assign keep_hit = request_valid & request_half & keep_valid & (keep_tag == request_pair);
     assign bank_collision = cap_valid & (cap_index[11:9] == request_pair[11:9]);
     assign grant = request_valid & ~keep_hit & ~bank_collision & ~bus_rst_active;
+    assign first_bank_read_waits = request_valid & ~keep_hit & bank_collision & (request_pair[11:9] == 3'd0);
 
     logic request_clk;
 
