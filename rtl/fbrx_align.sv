@@ -105,12 +105,18 @@ module fbrx_align #(
 
     // Resets
     logic core_rst_n;
+    logic core_rst_request;
+    logic core_rst_seen;
     logic bus_rst_n;
 
+    // The core reset waits for the bus side to see its request, which closes the AXI channels before the core
+    // goes into reset
     reset_sync u_core_rst_sync (
         .clk       (group_clk[0]),
         .rst_in_n  (rst_n),
         .test_mode (test_mode),
+        .seen      (core_rst_seen),
+        .request   (core_rst_request),
         .rst_out_n (core_rst_n)
     );
 
@@ -118,6 +124,8 @@ module fbrx_align #(
         .clk       (lite_clk),
         .rst_in_n  (s_axil_aresetn),
         .test_mode (test_mode),
+        .seen      (1'b1),
+        .request   (),
         .rst_out_n (bus_rst_n)
     );
 
@@ -323,6 +331,8 @@ module fbrx_align #(
         .s_axil_rready       (s_axil_rready),
         .clk                 (group_clk[GROUP_LITE]),
         .rst_n               (core_rst_n),
+        .core_rst_request    (core_rst_request),
+        .core_rst_seen       (core_rst_seen),
         .scan_en             (scan_en),
         .run                 (run),
         .delay_adapt         (delay_adapt),

@@ -3,7 +3,9 @@
 // req/ack handshake. The core side holds the control registers, forwards
 // writes of the loop registers to their units and waits on the capture
 // controller for reads of the capture memory. Either reset alone clears both
-// ends of the handshake, so no request replays after release.
+// ends of the handshake, so no request replays after release. The core reset
+// takes effect only after the bus side has seen its request, which closes the
+// channels first and ends every transfer held at that moment with SLVERR.
 
 module lite_slave #(
     parameter int TAPS = 3
@@ -30,6 +32,8 @@ module lite_slave #(
 
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 core_rst_request,
+    output logic                 core_rst_seen,
     input  logic                 scan_en,
     output logic                 run,
     output logic                 delay_adapt,
@@ -104,7 +108,26 @@ module lite_slave #(
     logic        aw_take;
     logic        w_take;
     logic        ar_take;
+    logic        aw_ready;
+    logic        w_ready;
+    logic        ar_ready;
+    logic        write_cancel;
+    logic        read_cancel;
+    logic        write_whole;
+    logic        core_resetting;
 
+    // Core reset request at a bus edge. It has no reset, because a bus reset must never hold the core reset back.
+    always_ff @(posedge lite_clk)
+        core_rst_seen <= core_rst_request;
+
+    // The readies close right after the bus edge that sees the request. The core reset follows one core cycle
+    // later, so no channel is taken at or after the edge on which it takes effect.
+    assign core_resetting = core_rst_seen | core_rst_active;
+    assign s_axil_awready = aw_ready & ~core_rst_seen;
+    assign s_axil_wready = w_ready & ~core_rst_seen;
+    assign s_axil_arready = ar_ready & ~core_rst_seen;
+
+    assign write_whole = aw_held & w_held;
     assign aw_take = s_axil_awvalid & s_axil_awready;
     assign w_take = s_axil_wvalid & s_axil_wready;
     assign ar_take = s_axil_arvalid & s_axil_arready;
@@ -168,9 +191,14 @@ module lite_slave #(
     logic req_write_next;
     logic bvalid_next;
     logic rvalid_next;
+    logic write_cancel_next;
+    logic read_cancel_next;
     logic load_response;
+    logic response_error;
 
-    // A write with both address and data held goes ahead of a held read
+    // A write with both address and data held goes ahead of a held read. Every whole transfer held while the
+    // core reset is coming or in effect is cancelled, and a cancelled one is answered SLVERR without reaching
+    // the core, also after the reset has ended.
     always_comb begin
         phase_next = phase;
         aw_held_next = aw_held | aw_take;
@@ -181,15 +209,17 @@ module lite_slave #(
         bvalid_next = s_axil_bvalid;
         rvalid_next = s_axil_rvalid;
         load_response = 1'b0;
+        response_error = 1'b0;
 
         case (phase)
             BUS_IDLE: begin
-                if (!ack && ((aw_held && w_held) || ar_held)) begin
-                    req_write_next = aw_held & w_held;
-                    if (core_rst_active) begin
+                if (!ack && (write_whole || ar_held)) begin
+                    req_write_next = write_whole;
+                    if (core_resetting || (write_whole ? write_cancel : read_cancel)) begin
                         load_response = 1'b1;
-                        bvalid_next = aw_held & w_held;
-                        rvalid_next = ~(aw_held & w_held);
+                        response_error = 1'b1;
+                        bvalid_next = write_whole;
+                        rvalid_next = ~write_whole;
                         phase_next = BUS_RESPOND;
                     end else begin
                         req_next = 1'b1;
@@ -198,9 +228,10 @@ module lite_slave #(
                 end
             end
             BUS_REQUEST: begin
-                if (core_rst_active || ack) begin
+                if (core_resetting || ack) begin
                     req_next = 1'b0;
                     load_response = 1'b1;
+                    response_error = core_resetting;
                     bvalid_next = req_write;
                     rvalid_next = ~req_write;
                     phase_next = BUS_RESPOND;
@@ -220,11 +251,14 @@ module lite_slave #(
                 end
             end
         endcase
+
+        write_cancel_next = (write_cancel | core_resetting) & aw_held_next & w_held_next;
+        read_cancel_next = (read_cancel | core_resetting) & ar_held_next;
     end
 
     // Ready flags are registered, so they fall in the cycle after a handshake
-    logic [12:0] bus_control;
-    logic [12:0] bus_control_next;
+    logic [14:0] bus_control;
+    logic [14:0] bus_control_next;
     logic        bus_control_clk;
 
     assign bus_control = {
@@ -233,13 +267,15 @@ module lite_slave #(
         aw_held,
         w_held,
         ar_held,
+        write_cancel,
+        read_cancel,
         req,
         req_write,
         s_axil_bvalid,
         s_axil_rvalid,
-        s_axil_awready,
-        s_axil_wready,
-        s_axil_arready
+        aw_ready,
+        w_ready,
+        ar_ready
     };
 
     assign bus_control_next = {
@@ -248,13 +284,15 @@ module lite_slave #(
         aw_held_next,
         w_held_next,
         ar_held_next,
+        write_cancel_next,
+        read_cancel_next,
         req_next,
         req_write_next,
         bvalid_next,
         rvalid_next,
-        ~aw_held_next & ~core_rst_active,
-        ~w_held_next & ~core_rst_active,
-        ~ar_held_next & ~core_rst_active
+        ~aw_held_next & ~core_resetting,
+        ~w_held_next & ~core_resetting,
+        ~ar_held_next & ~core_resetting
     };
 
     clock_gate u_bus_control_gate (
@@ -272,26 +310,30 @@ module lite_slave #(
             aw_held <= 1'b0;
             w_held <= 1'b0;
             ar_held <= 1'b0;
+            write_cancel <= 1'b0;
+            read_cancel <= 1'b0;
             req <= 1'b0;
             req_write <= 1'b0;
             s_axil_bvalid <= 1'b0;
             s_axil_rvalid <= 1'b0;
-            s_axil_awready <= 1'b0;
-            s_axil_wready <= 1'b0;
-            s_axil_arready <= 1'b0;
+            aw_ready <= 1'b0;
+            w_ready <= 1'b0;
+            ar_ready <= 1'b0;
         end else begin
             bus_rst_active <= 1'b0;
             phase <= phase_next;
             aw_held <= aw_held_next;
             w_held <= w_held_next;
             ar_held <= ar_held_next;
+            write_cancel <= write_cancel_next;
+            read_cancel <= read_cancel_next;
             req <= req_next;
             req_write <= req_write_next;
             s_axil_bvalid <= bvalid_next;
             s_axil_rvalid <= rvalid_next;
-            s_axil_awready <= ~aw_held_next & ~core_rst_active;
-            s_axil_wready <= ~w_held_next & ~core_rst_active;
-            s_axil_arready <= ~ar_held_next & ~core_rst_active;
+            aw_ready <= ~aw_held_next & ~core_resetting;
+            w_ready <= ~w_held_next & ~core_resetting;
+            ar_ready <= ~ar_held_next & ~core_resetting;
         end
     end
 
@@ -311,9 +353,9 @@ module lite_slave #(
             s_axil_rresp <= RESP_OKAY;
             s_axil_rdata <= '0;
         end else begin
-            s_axil_bresp <= core_rst_active ? RESP_SLVERR : core_resp;
-            s_axil_rresp <= core_rst_active ? RESP_SLVERR : core_resp;
-            s_axil_rdata <= core_rst_active ? 32'd0 : core_rdata;
+            s_axil_bresp <= response_error ? RESP_SLVERR : core_resp;
+            s_axil_rresp <= response_error ? RESP_SLVERR : core_resp;
+            s_axil_rdata <= response_error ? 32'd0 : core_rdata;
         end
     end
 
