@@ -285,6 +285,17 @@ written waits as well (see Capture memory).
 
 Only two response codes are used, OKAY (0b00) and SLVERR (0b10). Read data is 0 with every SLVERR.
 
+The core reset closes the slave before it takes effect. The bus side sees the synchronized ``rst_n`` at a bus edge
+and drops AWREADY, WREADY and ARREADY right after that edge, and the core reset takes effect at the next core edge.
+If ``rst_n`` is first sampled low at core edge t, that is core edge t + 2 when t + 1 is a bus edge and t + 3
+otherwise. A channel can therefore be taken at the bus edge just before the reset at the latest. Every transfer
+that the slave holds whole (read address, or both halves of a write) without having raised its BVALID or RVALID
+when the core reset takes effect is cancelled. It ends with SLVERR and read data 0 and has no effect, also if its
+turn comes after the reset has ended. With the reset at core edge E, the first cancelled transfer raises its VALID
+at bus edge E + 1, unless a transfer answered before the reset still waits for its response handshake. Each further
+one raises its VALID at the bus edge after the response handshake of the one ahead. The readies rise again once the
+bus side sees the core out of reset.
+
 
 Registers
 =========
@@ -607,6 +618,12 @@ for at most 512 consecutive cycles, so a read waits at most 512 core cycles (4.5
 A read that waits takes the first core cycle after the bank's last write, which is the cycle in which that last pair
 appears on ``m_axis_pair``, and RVALID rises 6 or 7 core cycles later, depending on the phase of the bus clock.
 
+A one-bank capture in continuous mode (BANKS 0) would write bank 0 without a break, because the next capture takes
+its pair 0 in the cycle after the last pair. To give a waiting read its cycle, pair 0 is not taken in a cycle in
+which a read of bank 0 waits for its bank. The read takes the cycle after the last write of bank 0 as above, and
+pair 0 of the next capture comes one cycle later than it would without the read, so the series has a gap of one
+pair there. Longer captures leave bank 0 free when pair 0 is due, and their pairs never depend on reads.
+
 A read of the reference word of pair ``n`` keeps the observation half of the same SRAM word, tagged with ``n``. If
 the next capture-memory read is the observation word of pair ``n``, it returns the kept half without an SRAM access
 and without waiting for its bank. The kept half is used once. Any other capture-memory read, and either reset,
@@ -626,6 +643,9 @@ Where requests meet
    * - capture write and bus read of the same bank in one core cycle
      - The write goes ahead. The read takes place in the next core cycle in which that bank is not written. Reads
        of other banks are not held up.
+   * - armed capture and a read that waits for bank 0 (a one-bank continuous series at its last pair)
+     - Pair 0 is not taken while the read waits. The read takes the cycle after the last pair's write, and pair 0
+       follows with the next valid pair.
    * - reference-word read of pair ``n`` followed by the observation-word read of pair ``n``
      - The observation word comes from the kept half, from the same SRAM word as the reference word.
    * - bus write and core update of the same register in one core cycle (DELAY and the loop filter, GAIN or
@@ -671,14 +691,17 @@ Where requests meet
      - The loops are held, also with no capture armed, until CAPTURE_DONE or ADAPT_HOLD is cleared.
    * - ``RUN`` cleared during a hold
      - No pair is valid and no loop updates. When ``RUN`` returns, its first cycle loads the hold-off as usual.
-   * - ``rst_n`` with a transfer accepted and not yet answered
-     - The transfer completes with SLVERR and read data 0.
+   * - ``rst_n`` with transfers held whole and not yet answered (no BVALID or RVALID) when the core reset takes
+       effect
+     - Each transfer completes with SLVERR and read data 0 and has no effect, whether it was at the core or
+       still waiting for its turn. A transfer answered before the reset keeps its response.
    * - ``rst_n`` with only one half of a write accepted
      - The half is kept. The other half is taken once the bus side sees the core out of reset, and the write is
-       then performed and answered with OKAY. Only if the other half arrives in the bus cycle in which the reset
-       takes effect does the write end with SLVERR.
+       then performed and answered with OKAY. If the other half is taken at the bus edge just before the core
+       reset takes effect, the write is whole at the reset and ends with SLVERR.
    * - ``rst_n`` asserted, new transfers
-     - AWREADY, WREADY and ARREADY stay low until the bus side sees the core out of reset.
+     - AWREADY, WREADY and ARREADY are low from the bus edge before the core reset takes effect until the bus side
+       sees the core out of reset, so no channel is taken at or after the core edge of the reset.
    * - ``s_axil_aresetn`` with a transfer in flight
      - The transfer is dropped with no response. A write that the core already performed stays performed, as it
        is done in a single cycle. A waiting capture-memory read is dropped. Core registers keep their values.

@@ -406,13 +406,21 @@ The pair of cycle n is ``{y(n), d_err(n)}``, observation in bits [63:32] and ref
 ``pair_valid(n)`` is set. Invalid pairs are neither written nor streamed.
 
 Writing 1 to CAPTURE_START arms a capture, unless one is already armed or in progress, in which case the write is
-ignored. The armed capture takes pair 0 in the first cycle in which the pair is valid and no step of ``D`` is
-pending (``step_request`` low). Every later valid pair takes the next index, up to the last pair
+ignored. The armed capture takes pair 0 in the first cycle in which the pair is valid, no step of ``D`` is
+pending (``step_request`` low) and no capture-memory read of bank 0 waits for that bank. Every later valid pair
+takes the next index, up to the last pair
 ``512 * (BANKS + 1) - 1``, which ends the capture and sets CAPTURE_DONE. BANKS is the field of CAPTURE_LENGTH, so a
 capture takes whole banks, from 512 to 4,096 pairs, and always fills them from bank 0 upward. Pair ``p`` goes to
 bank ``p[11:9]`` at address ``p[8:0]``. It is registered in ``capture_ctrl`` in cycle n + 1 and in the bank's
 channel in n + 2, when the SRAM write takes place. Only one bank is written in any cycle. With CONTINUOUS set the
 capture re-arms at its last pair, and the next capture starts by the same rule.
+
+The read condition matters only for one-bank captures (BANKS 0) in continuous mode. There pair 0 of the next capture
+would follow the last pair in the next cycle, bank 0 would be written in every cycle, and a waiting read would
+never get its bank. With the rule, a read of bank 0 that still waits when the last pair is taken in cycle n is
+granted in cycle n + 2, once ``capture_ctrl`` no longer holds a bank 0 pair, and pair 0 is not taken in cycle
+n + 1. With every pair valid, pair 0 of the next capture therefore moves from cycle n + 1 to n + 2. The model has
+no bus side, and its cases are not affected.
 
 The length is sampled with pair 0. ``capture_ctrl`` copies BANKS at the edge that ends the cycle of pair 0, and the
 capture uses that copy to its end. A CAPTURE_LENGTH write performed before that cycle therefore applies to the
@@ -507,7 +515,16 @@ Resets
 Each clock domain has its own reset port, synchronized by a ``reset_sync`` of two flops on that domain's clock:
 ``rst_n`` for the core on ``clk`` and ``s_axil_aresetn`` for the bus side on the bus clock. Every other register
 has an asynchronous reset pin, driven by its domain's synchronizer. The synchronizer flops have no reset of their
-own, so both the assertion and the release reach the domain on a clock edge, two edges after the port changes.
+own, so both the assertion and the release reach the domain on a clock edge. The bus reset and the release of the
+core reset arrive two edges after the port changes.
+
+The core reset is asserted only once the bus side has seen it. The first stage of ``u_core_rst_sync`` keeps its
+request until ``core_rst_seen``, a bus-clock flop in ``lite_slave`` without a reset, has sampled it, and the second
+stage takes the request only while ``core_rst_seen`` is set. The core reset therefore takes effect at the core edge
+after a bus edge, two or three core edges after the port falls, and a request that the first stage caught is never
+lost (a pulse of one core period still resets the core for one cycle). From the bus edge that sets
+``core_rst_seen`` the bus side holds its readies low and cancels every whole transfer that it holds. The interface
+document gives the cycle counts.
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +536,8 @@ own, so both the assertion and the release reach the domain on a clock edge, two
    * - ``rst_n``
      - datapath, loops, capture state, register file, handshake ``ack`` and armed state, any waiting readback and
        the kept observation half
-     - bus side, which holds AWREADY, WREADY and ARREADY low and answers an accepted transfer with SLVERR. The
-       SRAM contents are kept.
+     - bus side, which holds AWREADY, WREADY and ARREADY low from the bus edge before the reset and answers every
+       transfer held whole and unanswered at the reset with SLVERR. The SRAM contents are kept.
    * - ``s_axil_aresetn``
      - slave channel state (an unfinished transfer is dropped), the request of the handshake
      - datapath, loops, capture and every core register. The core clears ``ack``, its armed state, any waiting
@@ -537,8 +554,9 @@ running. Those crossings are timed as ordinary synchronous paths, so the running
 a data word halfway through its change. With both synchronizers on their clocks, every flop on a crossing changes on
 an edge of its own clock and every crossing path is timed. The core sees the bus reset through a bus-domain
 register (``bus_rst_active``) and clears its end of the handshake synchronously. The bus side sees the core reset
-through a core-domain register (``core_rst_active``). The cost is that a reset needs its clock running, because it
-takes effect at the second clock edge after the port goes low.
+coming through ``core_rst_seen`` and the reset itself through a core-domain register (``core_rst_active``). The cost
+is that a reset needs its clock running, because it takes effect on a clock edge after the port goes low. The core
+reset needs the bus clock as well, which the chip divides from ``clk`` and so runs whenever ``clk`` does.
 
 The core accepts a request only after it has seen the request low once since its own reset. So a request that was
 raised before either reset can never be replayed after the release.
@@ -833,7 +851,12 @@ The SDC declares it as a clock of 17.39 ns on its own port ``s_axil_aclk``, not 
 generated clock on that port would have no path from its master inside the block, and the timer rejects such a
 clock. Both clocks have a rising edge at time 0, so every path between the two domains is timed as a synchronous
 path and the bus-to-core handshake needs no synchronizer. The sign-off command learns the fixed phase of the pair
-from the sign-off configuration, which lists ``clk`` and ``s_axil_aclk`` as related clocks. The bus tree starts at
+from the sign-off configuration, which lists ``clk`` and ``s_axil_aclk`` as related clocks.
+
+A core register may feed bus-clock registers, but never a bus output port through logic alone. Such a path can
+start on a core edge halfway through a bus cycle, which leaves 8.695 ns to the next bus edge against an output
+budget of 8.7 ns. The readies therefore close on ``core_rst_seen``, a bus-clock flop, and not on the core reset
+itself. The bus tree starts at
 ``u_clk_mux_lite`` and is built to the same insertion delay as the core tree, with the same port buffer, trunk and
 leaf levels. At the slow corner it reaches 2.109 ns against the core tree's 2.169 ns (run 08).
 
