@@ -111,7 +111,9 @@ module fbrx_align #(
 
     // The core reset waits for the bus side to see its request, which closes the AXI channels before the core
     // goes into reset
-    reset_sync u_core_rst_sync (
+    reset_sync #(
+        .HANDSHAKE (1'b1)
+    ) u_core_rst_sync (
         .clk       (group_clk[0]),
         .rst_in_n  (rst_n),
         .test_mode (test_mode),
