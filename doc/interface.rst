@@ -287,8 +287,9 @@ Only two response codes are used, OKAY (0b00) and SLVERR (0b10). Read data is 0 
 
 The core reset closes the slave before it takes effect. The bus side sees the synchronized ``rst_n`` at a bus edge
 and drops AWREADY, WREADY and ARREADY right after that edge, and the core reset takes effect at the next core edge.
-If ``rst_n`` is first sampled low at core edge t, that is core edge t + 2 when t + 1 is a bus edge and t + 3
-otherwise. A channel can therefore be taken at the bus edge just before the reset at the latest. Every transfer
+If ``rst_n`` is first sampled low at core edge t, that is core edge t + 3 when t is a bus edge and t + 4
+otherwise. The core leaves reset at core edge t' + 2 if ``rst_n`` is first sampled high at t', and never before it
+has been in reset for one core cycle. A channel can therefore be taken at the bus edge just before the reset at the latest. Every transfer
 that the slave holds whole (read address, or both halves of a write) without having raised its BVALID or RVALID
 when the core reset takes effect is cancelled. It ends with SLVERR and read data 0 and has no effect, also if its
 turn comes after the reset has ended. With the reset at core edge E, the first cancelled transfer raises its VALID

@@ -515,14 +515,15 @@ Resets
 Each clock domain has its own reset port, synchronized by a ``reset_sync`` of two flops on that domain's clock:
 ``rst_n`` for the core on ``clk`` and ``s_axil_aresetn`` for the bus side on the bus clock. Every other register
 has an asynchronous reset pin, driven by its domain's synchronizer. The synchronizer flops have no reset of their
-own, so both the assertion and the release reach the domain on a clock edge. The bus reset and the release of the
-core reset arrive two edges after the port changes.
+own, so both the assertion and the release reach the domain on a clock edge. The bus reset arrives two edges after
+the port changes.
 
-The core reset is asserted only once the bus side has seen it. The first stage of ``u_core_rst_sync`` keeps its
-request until ``core_rst_seen``, a bus-clock flop in ``lite_slave`` without a reset, has sampled it, and the second
-stage takes the request only while ``core_rst_seen`` is set. The core reset therefore takes effect at the core edge
-after a bus edge, two or three core edges after the port falls, and a request that the first stage caught is never
-lost (a pulse of one core period still resets the core for one cycle). From the bus edge that sets
+The core reset is asserted only once the bus side has seen it. Behind the two synchronizer flops of
+``u_core_rst_sync``, which stay a plain chain, a pending flop keeps the request until ``core_rst_seen`` has sampled
+it. That is a bus-clock flop in ``lite_slave`` without a reset. A third flop then asserts the core reset one core
+cycle later. The core reset therefore takes effect at the core edge after a bus edge, four or five core edges after
+the port falls, and is released three edges after the port rises. A request that reached the second stage is never
+lost, so a pulse of one core period still resets the core for one cycle. From the bus edge that sets
 ``core_rst_seen`` the bus side holds its readies low and cancels every whole transfer that it holds. The interface
 document gives the cycle counts.
 
