@@ -254,7 +254,7 @@ AXI4-Lite
 
 The slave handles one transfer at a time, so responses come in the order of the transfers. It holds at most one
 write address, one write data word and one read address. Each READY falls when its channel is taken and rises
-again once that transfer has been answered. The address and data halves of a write may arrive in either order or
+again at the edge that completes that transfer's response handshake. The address and data halves of a write may arrive in either order or
 together. When a complete write (both halves) and a read are pending together, the write goes first. When only one
 half of a write has arrived, a pending read goes first and the write follows once its other half arrives. Bits
 [1:0] of the address are ignored.
@@ -544,6 +544,9 @@ Bits not listed read 0 and ignore writes.
      - 7
      - capture length in banks of 512 pairs, 512 * (BANKS + 1) pairs from bank 0 upward
 
+A sticky bit reads 1 from the second core cycle after its event's cycle: the invalid beat at the port, the split
+that clamps, or the last pair.
+
 After reset DELAY_APPLIED reads 0x00010040 (D = 64, s = 1, mu = 0), LOOP_GAINS 0x0000CAC8 and GAIN 0x00004000.
 ``TAPS`` is 2, so the centre tap ``mc`` is 0. EQ_COEF_0 reads 0x00004000 and EQ_COEF_1 reads 0. EQ_COEF_2 and
 EQ_COEF_3 read 0 and ignore writes.
@@ -618,8 +621,9 @@ written. Reads of pairs below the length follow the rules below.
 
 A read of bank ``b`` takes place in any core cycle in which bank ``b`` is not written. A capture writes each bank
 for at most 512 consecutive cycles, so a read waits at most 512 core cycles (4.5 us) on top of its own access.
-A read that waits takes the first core cycle after the bank's last write, which is the cycle in which that last pair
-appears on ``m_axis_pair``, and RVALID rises 6 or 7 core cycles later, depending on the phase of the bus clock.
+A read that waits takes the first core cycle after the bank's last write, which is the cycle after that last pair
+appears on ``m_axis_pair``. RVALID rises 6 or 7 core cycles after the cycle in which that pair appears, depending on
+the phase of the bus clock.
 
 A one-bank capture in continuous mode (BANKS 0) would write bank 0 without a break, because the next capture takes
 its pair 0 in the cycle after the last pair. To give a waiting read its cycle, pair 0 is not taken in a cycle in
@@ -630,7 +634,7 @@ pair there. Longer captures leave bank 0 free when pair 0 is due, and their pair
 A read of the reference word of pair ``n`` keeps the observation half of the same SRAM word, tagged with ``n``. If
 the next capture-memory read is the observation word of pair ``n``, it returns the kept half without an SRAM access
 and without waiting for its bank. The kept half is used once. Any other capture-memory read, and either reset,
-drops it, while register accesses in between leave it in place. Reading the reference word first therefore always
+drops it, while register accesses and accesses answered with SLVERR in between leave it in place. Reading the reference word first therefore always
 gives both halves of one pair, even while a continuous capture overwrites the bank.
 
 
@@ -666,7 +670,8 @@ Where requests meet
      - Pair 0 waits until no step is pending. In continuous mode the step falls between two captures and the
        next capture starts after the step's hold-off.
    * - CONTINUOUS cleared during a capture
-     - The capture runs to its last pair and is not re-armed.
+     - The capture runs to its last pair and is not re-armed. A write performed in the cycle of the last pair comes
+       too late, and the capture re-arms once more.
    * - CAPTURE_LENGTH write while a capture is armed and waits for pair 0 (for example for a pending step of ``D``
        and its hold-off)
      - The write applies to that capture.
