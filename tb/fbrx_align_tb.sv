@@ -1570,6 +1570,9 @@ module fbrx_align_tb;
         start_clock();
     endtask
 
+    // Exactly six of the twelve scan inputs change on each edge. Once the chains are full, each edge
+    // then toggles close to half of the scan flops, whatever the draw, because the chains differ in
+    // length by at most four flops.
     function automatic logic [11:0] half_of_scan_bits();
         logic [11:0] mask;
         int position;
@@ -1582,6 +1585,10 @@ module fbrx_align_tb;
         end
         return mask;
     endfunction
+
+    // The longest chain holds 375 flops
+    localparam int SHIFT_FILL_CYCLES = 400;
+    localparam int SHIFT_WINDOW_CYCLES = 400;
 
     task automatic shift_cycles(int cycles);
         repeat (cycles) begin
@@ -1683,13 +1690,18 @@ module fbrx_align_tb;
             report_error("TED is 0 before the shift, so the shift cannot be seen to move it");
         check_reg(REG_HOLDOFF, 32'(holdoff_load(D_RESET)), '1, "RUN cleared during a reference gap");
 
-        // Shift power workload
+        // Shift power workload. The chains are filled with tester data before the window opens, because
+        // until then the positions past the first few still hold the state of the last functional cycle
+        // and hardly toggle. The window then holds only shift edges, so about half of the scan flops
+        // toggle on every edge.
         scan_out_active = 1'b0;
         enter_test_mode(1'b1);
+        shift_cycles(SHIFT_FILL_CYCLES);
         $display("FIGURE shift_start_ns %0.1f", $realtime);
-        shift_cycles(200);
+        shift_cycles(SHIFT_WINDOW_CYCLES);
+        $display("FIGURE shift_end_ns %0.1f", $realtime);
 
-        // one capture pulse between the two shifts
+        // one capture pulse, then a short unload
         stop_clock();
         scan_en = 1'b0;
         start_clock();
@@ -1697,7 +1709,6 @@ module fbrx_align_tb;
         scan_en = 1'b1;
         start_clock();
         shift_cycles(200);
-        $display("FIGURE shift_end_ns %0.1f", $realtime);
         leave_test_mode();
         repeat (16) @(negedge clk);
         if (scan_out !== '0)
