@@ -259,10 +259,28 @@ signoff: synth place
 release-1.1-checks:
 	status=0; \
 	$(SIGNOFF_RUN) $(SHIFT_VARIANT) -j $(SIGNOFF_CORES) --only power,ir --out $(SIGNOFF_DIR)/$(TOP)-shift || status=1; \
+	$(MAKE) --no-print-directory shift-toggles shift-toggles-faults || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-layout || status=1; \
 	$(MAKE) --no-print-directory handoff-1.1 || status=1; \
 	exit $$status
+
+#
+# Toggle share of the shift-mode power run
+#
+
+SHIFT_POWER_DIR ?= $(SIGNOFF_DIR)/$(TOP)-shift
+
+.PHONY: shift-toggles shift-toggles-faults
+
+# Half of the scan flops toggle on every shift cycle of the window
+shift-toggles:
+	python3 scripts/shift_toggles.py $(SHIFT_POWER_DIR) --chains $(FINAL_CHAINS) --jobs $(SIGNOFF_CORES)
+
+# The share must fail on a quarter of the toggles, on a window over the chain fill and on an
+# unreadable or missing activity
+shift-toggles-faults:
+	tests/faults/shift_toggles/run.sh $(SHIFT_POWER_DIR) $(FINAL_CHAINS)
 
 # The final layout timed on the layout flow platform's views, which sign-off of release 1.0 read, and on
 # the kit's own, one session for each revision, mode and corner; and what differs between the two sets of
