@@ -154,6 +154,8 @@ def measure(arguments):
     total = sum(activity[f"{flop}.Q"] for flop in flops) * (end - start) * 1e-9
     mean = total / (len(flops) * cycles)
     print(f"toggle share over the window, from the activity: {100 * mean:.2f}%")
+    if mean < arguments.min_mean:
+        raise Failure(f"mean {100 * mean:.2f}% is below {100 * arguments.min_mean:.1f}%")
 
     # each cycle, from runs of the same simulation with a window of one cycle
     outputs, order = read_netlist(activity_dir / "flat.sv", flops)
@@ -166,8 +168,6 @@ def measure(arguments):
     windows = [(start + cycle * period, start + (cycle + 1) * period) for cycle in range(cycles)]
     with tempfile.TemporaryDirectory() as work, concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         toggles = list(pool.map(lambda window: count_toggles(folder, command, rows, *window, work), windows))
-    if abs(sum(toggles) - total) > max(2.0, 1e-4 * total):
-        raise Failure(f"the cycles add up to {sum(toggles)} toggles, the activity to {total:.0f}")
     shares = [count / len(flops) for count in toggles]
     lowest = min(range(cycles), key=shares.__getitem__)
     print(f"toggle share per shift cycle: mean {100 * sum(shares) / cycles:.2f}%, "
@@ -175,10 +175,10 @@ def measure(arguments):
           f"maximum {100 * max(shares):.2f}%")
 
     failed = []
-    if mean < arguments.min_mean:
-        failed.append(f"mean {100 * mean:.2f}% is below {100 * arguments.min_mean:.1f}%")
     if shares[lowest] < arguments.min_cycle:
         failed.append(f"minimum {100 * shares[lowest]:.2f}% is below {100 * arguments.min_cycle:.1f}%")
+    if abs(sum(toggles) - total) > max(2.0, 1e-4 * total):
+        failed.append(f"the cycles add up to {sum(toggles)} toggles, the activity to {total:.0f}")
     if failed:
         raise Failure("; ".join(failed))
 
