@@ -29,6 +29,10 @@ ADDR_CAPTURE_LENGTH = 0x038
 PAIRS_PER_BANK = 512
 BANKS_RESET = 7
 
+# Timing detector scaling
+ENVELOPE_SHIFT = 8
+TED_SHIFT = 8
+
 # History slots before t0, more than the deepest look-back (D = 1023 plus the d_err stages)
 HISTORY = 1100
 
@@ -43,6 +47,17 @@ def sat32(value):
 
 def rnd14(value):
     return (value + 8192) >> 14
+
+
+def round_shift(value, shift):
+    return (value + (1 << (shift - 1))) >> shift if shift > 0 else value
+
+
+def envelope(part_i, part_q):
+    """Power of a sample taken to its top bits, |rnd(v >>> ENVELOPE_SHIFT)|^2."""
+    part_i = round_shift(part_i, ENVELOPE_SHIFT)
+    part_q = round_shift(part_q, ENVELOPE_SHIFT)
+    return part_i * part_i + part_q * part_q
 
 
 def signed16(word):
@@ -200,6 +215,7 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
     y_i = [0] * size
     y_q = [0] * size
     y_bad = [True] * size
+    xg_power = [0] * size
     ted = [0] * size
     ted_bad = [True] * size
     lms_p_i = [0] * size
@@ -296,8 +312,9 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
 
         # Timing detector, output three cycles later
         dref = i - 12
-        product = ((xg_i[i] - xg_i[i - 2]) * rd_i[dref] + (xg_q[i] - xg_q[i - 2]) * rd_q[dref])
-        ted[i + 3] = min(max(product >> 12, ted_low), ted_high)
+        xg_power[i] = envelope(xg_i[i], xg_q[i])
+        product = (xg_power[i] - xg_power[i - 2]) * envelope(rd_i[dref], rd_q[dref])
+        ted[i + 3] = min(max(round_shift(product, TED_SHIFT), ted_low), ted_high)
         ted_bad[i + 3] = xg_bad[i] or xg_bad[i - 2] or rd_bad[dref]
 
         # Pair of this cycle
@@ -362,8 +379,8 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
         if delay_adapt and valid:
             if ted_bad[i]:
                 raise AssertionError(f"cycle {t}: delay loop update from data never received")
-            loop_acc = min(max(loop_acc + (error >> ki), acc_low), acc_high)
-            next_word = min(max(loop_acc + (error >> kp), acc_low), acc_high) >> 8
+            loop_acc = min(max(loop_acc + round_shift(error, ki), acc_low), acc_high)
+            next_word = min(max(loop_acc + round_shift(error, kp), acc_low), acc_high) >> 8
 
         # Delay split and the four-cycle copies for the Farrow
         next_applied, next_s, next_mu, range_flag = delay_split(word, applied, not busy)
@@ -537,6 +554,16 @@ def tone_signal(times, count=32, bandwidth=0.087, rms=10362.0, seed=7):
     return amp * np.exp(1j * (2 * math.pi * np.outer(times, freqs) + phases)).sum(axis=1)
 
 
+def tone_set(times, freqs, rms=10362.0, seed=7):
+    phases = np.random.default_rng(seed).uniform(0, 2 * math.pi, len(freqs))
+    amp = rms / math.sqrt(len(freqs))
+    return amp * np.exp(1j * (2 * math.pi * np.outer(times, freqs) + phases)).sum(axis=1)
+
+
+def q214(value):
+    return (round(value.real * 16384) & 0xFFFF) | (round(value.imag * 16384) & 0xFFFF) << 16
+
+
 def pack(values, bits):
     """Round and clamp to `bits` per part, each part sign-extended in its 16-bit half."""
     top = 1 << (bits - 1)
@@ -601,6 +628,60 @@ def self_test():
         print(f"detector: word {offset:+.1f} from L - 1 gives mean ted {mean:9.1f} "
               f"({'pass' if ok else 'FAIL'})")
         failures += not ok
+
+    # Detector zero on the true delay for any phase on xg, also with every tone above the carrier
+    rng = np.random.default_rng(3)
+    spectra = (("two-sided", rng.uniform(-0.087, 0.087, 6)),
+               ("one-sided", rng.uniform(0.005, 0.087, 6)))
+    times = np.arange(3000, dtype=float)
+    for name, freqs in spectra:
+        ref = pack(tone_set(times, freqs), 16)
+        for degrees in (0, 124, 180, 236):
+            turn = complex(math.cos(math.radians(degrees)), math.sin(math.radians(degrees)))
+            obs = pack(tone_set(times - 50.4, freqs) * turn / 4, 14)
+            means = []
+            for offset in (-0.3, 0.3):
+                writes = [(ADDR_DELAY, delay_word(49.4 + offset)), (ADDR_CTRL, 0x101)]
+                result = simulate(writes, [1] * 3000, ref, [1] * 3000, obs, trace=True)
+                values = [e for e, v in zip(result.trace["ted"], result.trace["valid"]) if v]
+                means.append(float(np.mean(values)))
+            slope = (means[1] - means[0]) / 0.6
+            zero = -0.3 - means[0] / slope if slope else math.inf
+            ok = slope < 0 and abs(zero) < 0.03
+            print(f"detector: {name} tones at {degrees:3d} degrees, zero at L - 1 {zero:+.4f}, "
+                  f"slope {slope:7.0f} per sample ({'pass' if ok else 'FAIL'})")
+            failures += not ok
+
+    # Closed loop at KP 0, KI 3 with the phase left on xg at 124 degrees
+    cycles = 40000
+    freqs = np.random.default_rng(5).uniform(-0.087, 0.087, 6)
+    times = np.arange(cycles, dtype=float)
+    turn = 0.9 * complex(math.cos(math.radians(124)), math.sin(math.radians(124)))
+    ref = pack(tone_set(times, freqs), 16)
+    obs = pack(tone_set(times - 691.0893, freqs) * turn / 4, 14)
+    writes = [(ADDR_LOOP_GAINS, 0xCA30), (ADDR_DELAY, delay_word(690.0893)), (ADDR_CTRL, 0x03)]
+    result = simulate(writes, [1] * cycles, ref, [1] * cycles, obs, trace=True)
+    worst = max(abs(w / 16384 - 690.0893) for w in result.trace["word"])
+    ok = worst < 0.1
+    print(f"delay loop: KI 3 at 124 degrees, {cycles} cycles, W within {worst:.4f} of L - 1 "
+          f"({'pass' if ok else 'FAIL'})")
+    failures += not ok
+
+    # Reset gains on a symmetric spectrum: W stays on L - 1, with no drift from the shifts
+    cycles = 150000
+    band = np.random.default_rng(4).uniform(0.01, 0.087, 3)
+    times = np.arange(cycles, dtype=float)
+    channel = 0.7 * complex(math.cos(0.3), math.sin(0.3))
+    ref = pack(tone_set(times, np.concatenate([band, -band])), 16)
+    obs = pack(tone_set(times - 439.3333, np.concatenate([band, -band])) * channel / 4, 14)
+    writes = [(ADDR_GAIN, q214(1 / channel)), (ADDR_DELAY, delay_word(438.3333)),
+              (ADDR_CTRL, 0x113)]
+    result = simulate(writes, [1] * cycles, ref, [1] * cycles, obs)
+    drift = result.final[ADDR_DELAY] / 16384 - delay_word(438.3333) / 16384
+    ok = abs(drift) < 0.005
+    print(f"delay loop: reset gains, {cycles} cycles, W moved {drift:+.4f} "
+          f"({'pass' if ok else 'FAIL'})")
+    failures += not ok
 
     print("self-test", "FAILED" if failures else "passed")
     return failures == 0
