@@ -75,19 +75,18 @@ module delay_loop #(
         return value[31:0];
     endfunction
 
-    // Both gains add half an LSB before the shift. A floor would pull acc down by 2^-23 sample per
-    // update on average, and the loop would cancel that only by standing off the true delay.
-    function automatic logic signed [20:0] round_shift(input logic signed [19:0] value,
-                                                        input logic [3:0] shift);
-        logic signed [20:0] half;
-        half = (shift == 4'd0) ? 21'sd0 : 21'sd1 <<< (shift - 4'd1);
-        return (21'(value) + half) >>> shift;
-    endfunction
+    // Both shifts round, by adding back the last bit shifted out. A floor would pull acc down by
+    // 2^-23 sample per update on average, and the loop would cancel that only by standing off the
+    // true delay.
+    logic integral_round;
+    logic proportional_round;
 
     assign ted_value = ted;
-    assign integral_sum = signed'({2'b00, acc}) + 34'(round_shift(ted_value, ki));
+    assign integral_round = (ki != 4'd0) && ted_value[{1'b0, ki} - 5'd1];
+    assign proportional_round = (kp != 4'd0) && ted_value[{1'b0, kp} - 5'd1];
+    assign integral_sum = signed'({2'b00, acc}) + 34'(ted_value >>> ki) + 34'(integral_round);
     assign acc_next = clamp_delay(integral_sum);
-    assign word_sum = signed'({2'b00, acc_next}) + 34'(round_shift(ted_value, kp));
+    assign word_sum = signed'({2'b00, acc_next}) + 34'(ted_value >>> kp) + 34'(proportional_round);
     assign {word_next, unused_word_fraction} = clamp_delay(word_sum);
 
     // A bus write of DELAY wins over the loop update in the same cycle
