@@ -545,6 +545,40 @@ Any value of DELAY is safe for the datapath. A value below 0.5 (0x002000) leaves
 already at its clamp of 1, so no step follows and none is requested, and an armed capture starts as usual. With
 DELAY_ADAPT set, the loop filter lifts ``W`` to at least 1.0 at its first update.
 
+The delay loop locks to the envelope of the signal (*fbrx_align specification*, Timing detector). It needs a
+reference whose power varies over a few samples, as a modulated or multi-tone signal does. A lone tone or any
+constant-envelope reference gives the detector nothing to lock to, and ``W`` then holds where it is. The loop does
+not depend on the phase left on the gain output or on where the signal lies in the band, so DELAY_ADAPT can be set
+on its own, before, together with or after GAIN_ADAPT and EQ_ADAPT.
+
+For 40 tones across +-10 MHz at -10 dBFS on both paths, ``TED`` is about -3,600 per sample of error near lock, and
+it keeps the right sign out to about six samples. DELAY must therefore be written to within a few samples of
+``L - 1`` before DELAY_ADAPT is set. The slope scales with the product of the two signal powers, so 6 dB less on
+both paths gives a sixteenth of it, and the time constants below grow by the same factor. Near lock the loop
+settles with a time constant of ``2^(22+KI) / 3,600`` cycles at that level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - KI
+     - Time constant
+     - At 115 MHz
+   * - 12 (reset)
+     - 4.8 million cycles
+     - 42 ms
+   * - 9
+     - 600,000 cycles
+     - 5.2 ms
+   * - 6
+     - 75,000 cycles
+     - 0.65 ms
+   * - 3
+     - 9,300 cycles
+     - 81 us
+
+KP adds ``TED * 2^-(22+KP)`` sample to ``W`` directly. At the reset KP of 8 that is below 0.001 sample, and at KP 0
+it leaves about +-0.03 sample of jitter on ``W`` with six tones at that level. Both shifts round to nearest.
+
 A GAIN or EQ_COEF_k write sets the coefficient and its LMS accumulator, and adaptation continues from the written
 value. A write to DELAY, GAIN or EQ_COEF_k reloads the accumulator from the register's new value even where no byte
 strobe is set, which clears the accumulator bits below the register. The split-stage values of ``D``, ``s`` and

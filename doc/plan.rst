@@ -240,15 +240,32 @@ Timing detector and delay loop
 Timing detector
 ---------------
 
-::
+The detector is an early-late detector on the envelopes of the two paths. We take the power of every sample of
+``xg`` and of the delayed reference from its top bits, and correlate the power slope of ``xg`` over two samples with
+the reference power between them::
 
-    diff(t+1) = xg(t) - xg(t-2)                  17 bits per part
-    dref(t+1) = d_ted(t-1)
-    pI(t+2)   = diffI * drefI
-    pQ(t+2)   = diffQ * drefQ
-    ted(t+3)  = clamp((pI + pQ) >>> 12, -2^19, 2^19 - 1)
+    env(v)    = rnd(vI, 8)^2 + rnd(vQ, 8)^2            unsigned, at most 32,768
+    px(t+1)   = env(xg(t))
+    pd(t+1)   = env(d_ted(t-1))
+    prod(t+2) = (px(t+1) - px(t-1)) * pd(t+1)          px(t+1) - px(t-1) is env(xg(t)) - env(xg(t-2))
+    ted(t+3)  = clamp(rnd(prod, 8), -2^19, 2^19 - 1)
 
-``ted`` is negative when the delay word is larger than the true loop delay.
+Here ``rnd(v, k) = (v + 2^(k-1)) >>> k`` for k > 0 and ``rnd(v, 0) = v``, which equals ``(v >>> k)`` plus bit
+k - 1 of v. The parts of ``env`` are 9 bits signed (-128 to 128) and the product fits 32 bits signed. ``ted`` is
+negative when the delay word is larger than the true loop delay, and it keeps the latency of three cycles from
+``xg``.
+
+The power of ``g * d(t - tau)`` is ``|g|^2 |d(t - tau)|^2`` for any phase of ``g`` and wherever the signal lies in
+the band, so the zero of ``ted`` sits on the true delay whatever phase the gain stage leaves on ``xg``. A detector
+on the complex samples, ``Re(diff * conj(dref))``, would have its slope scaled by the cosine of that phase and its
+zero moved by the sine times the mean frequency of the signal. The price is that the detector needs a reference
+whose power varies. A single tone or any constant-envelope reference gives ``ted`` a mean of zero at every delay.
+
+The slope grows with the product of the two powers and with the spread of the spectrum, not with its mean
+frequency. As an example, for 40 tones across +-10 MHz at -10 dBFS on both paths (the bench's cases), the mean of
+``ted`` is about -3,600 per sample of error near lock, it peaks at about +-5,500 two samples off, and it keeps the
+right sign out to about six samples. Its standard deviation at lock is about 21,000, so the clamp at 2^19 is
+rarely reached.
 
 Loop filter
 -----------
@@ -257,9 +274,18 @@ The loop delay ``L`` is the delay, in samples, from a reference sample at ``s_ax
 ``s_axis_obs``. The delay word holds ``W = L - 1``. In every cycle t in which ``DELAY_ADAPT`` is set and
 ``pair_valid(t)`` is set (see Hold-off counter), the PI filter updates (in units of 2^-22 sample)::
 
-    acc(t+1) = clamp(acc(t) + (ted(t) >>> KI), 1.0, 1024 - 2^-22)
-    wfull    = clamp(acc(t+1) + (ted(t) >>> KP), 1.0, 1024 - 2^-22)
+    acc(t+1) = clamp(acc(t) + rnd(ted(t), KI), 1.0, 1024 - 2^-22)
+    wfull    = clamp(acc(t+1) + rnd(ted(t), KP), 1.0, 1024 - 2^-22)
     W(t+1)   = wfull >> 8
+
+Both shifts round. With a floor, every update would take half an LSB of ``acc`` (2^-23 sample) on average, and the
+loop could balance that only with a standing detector output of 2^(KI-1), that is, by holding ``W`` off the true
+delay.
+
+Near lock the integral path is a first-order loop. With a detector slope of ``k`` per sample its time constant is
+``2^(22+KI) / k`` cycles, which for the example above is 4.8 million cycles (42 ms) at the reset KI of 12. The
+proportional path moves ``W`` by ``ted * 2^-(22+KP)`` sample and at the reset KP of 8 adds almost nothing to the
+loop gain.
 
 In any other cycle ``acc`` and ``W`` hold. Both reset to 64.0 (``W`` = 0x100000). A bus write of DELAY sets
 ``W`` to the written value and ``acc`` to the same value with eight zero bits below it, whatever ``RUN`` and
