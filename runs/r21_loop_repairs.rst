@@ -67,8 +67,10 @@ the 22 bring-up runs about 45 s each, four at a time.
 
 The one-sided run's last ``W`` sits 0.0055 above the truth because KP 0 passes ``ted`` straight to ``W``, which is
 the +-0.03 sample of jitter that the interface gives for KP 0. The bring-up runs' pair error is set by how far the
-gain and the taps had converged at the reset steps, not by the delay. The repaired loop ends 0.0004 to 0.0015
-sample above the truth in every run, a bias we did not trace further.
+gain and the taps had converged at the reset steps, not by the delay. The repaired loop ends 0.0004 to 0.0015 sample
+above the truth in every run. About 0.0005 of that is expected, because the split truncates the fraction to the 10
+bits of ``mu``, so the applied delay is on average 2^-11 sample below ``W`` and the loop lifts ``W`` to put the
+applied delay on the truth. We did not trace the rest.
 
 The model's self-test now holds these cases in short form, and each check was seen to fail on release 1.4's
 algorithms:
