@@ -558,6 +558,9 @@ delay split (*fbrx_align specification*, Delay split), which runs only while ``R
 RANGE is set beyond that. The step then comes in the cycle after the capture's last pair. DELAY_APPLIED shows the
 new split from the second core cycle after the write, and while ``RUN`` is 0 it keeps showing the old one.
 
+The delay loop pulls in from within about one sample of the loop delay, so software writes DELAY to within a sample
+of ``L - 1`` before it sets DELAY_ADAPT, for example from a capture's correlation.
+
 Any value of DELAY is safe for the datapath. A value below 0.5 (0x002000) leaves ``W - D`` below -0.5 with ``D``
 already at its clamp of 1, so no step follows and none is requested, and an armed capture starts as usual. With
 DELAY_ADAPT set, the loop filter lifts ``W`` to at least 1.0 at its first update.
@@ -569,8 +572,8 @@ not depend on the phase left on the gain output or on where the signal lies in t
 on its own, before, together with or after GAIN_ADAPT and EQ_ADAPT.
 
 For 40 tones across +-10 MHz at -10 dBFS on both paths, ``TED`` is about -3,600 per sample of error near lock, and
-it keeps the right sign out to about six samples. DELAY must therefore be written to within a few samples of
-``L - 1`` before DELAY_ADAPT is set. The slope scales with the product of the two signal powers, so 6 dB less on
+it keeps the right sign out to about six samples. A reference whose envelope fills more of the band narrows that
+towards the one sample that software allows for. The slope scales with the product of the two signal powers, so 6 dB less on
 both paths gives a sixteenth of it, and the time constants below grow by the same factor. Near lock the loop
 settles with a time constant of ``2^(22+KI) / 3,600`` cycles at that level:
 

@@ -343,7 +343,9 @@ repeats or skips one reference sample, and the matching change of ``s`` repeats 
 The pair stays aligned, but both sample sequences lose their even spacing at that point, which corrupts the
 equalizer history and, during a capture, the captured sequence. So ``D`` never steps during a capture, and the
 extended range lets the Farrow follow at least half a sample of drift (4.3 ns at 115 MS/s) within the 36 us of a
-full capture. Outside a capture ``D`` steps only when ``r`` leaves [-0.5, 1.5), and then to ``floor(W)``, which
+full capture. This is the range of the split. The loop follows a delay that drifts by r samples per cycle with a
+lag of r * 2^(22 + KI) / Kd samples, where Kd is the detector's slope per sample, which depends on the signal.
+Outside a capture ``D`` steps only when ``r`` leaves [-0.5, 1.5), and then to ``floor(W)``, which
 brings ``r`` back into [0, 1). The half sample of hysteresis on each side keeps ``D`` from toggling while ``W``
 sits near an integer. Every step loads the hold-off counter.
 
