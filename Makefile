@@ -302,8 +302,12 @@ final-clock-tree:
 final-hold-buffers:
 	python3 scripts/check_hold_buffers.py --def $(FINAL_DEF)
 
+# The outline of releases 1.1 to 1.4, which the layout keeps
+FROZEN_DIE  := 0 0 2624.64 1659.42
+FROZEN_CORE := 20.16 22.68 2604.48 1636.74
+
 final-outline:
-	python3 scripts/check_outline.py --def $(FINAL_DEF)
+	python3 scripts/check_outline.py --def $(FINAL_DEF) --die "$(FROZEN_DIE)" --core "$(FROZEN_CORE)"
 
 final-taps:
 	python3 scripts/check_supply_taps.py --def $(FINAL_DEF)
