@@ -1,9 +1,9 @@
 // Shared LMS engine for the complex gain and the TAPS equalizer coefficients.
 // A round robin picks one coefficient per pair, and the error d - y of that pair is multiplied
-// with the conjugate of the regressor that produced it: the gain input xf for the gain and the
-// tap sample for an equalizer tap. The scaled product is added into the coefficient's Q2.30
-// accumulator, whose upper half becomes the applied Q2.14 coefficient one cycle later, five
-// cycles after y. A bus write of a coefficient overrides an update of it in the same cycle.
+// with the conjugate of the regressor that produced it. The rounded, scaled product is added into
+// the coefficient's Q2.30 accumulator, whose upper half becomes the applied Q2.14 coefficient five
+// cycles after y. The centre tap is never adapted, so the gain carries the observation's gain and
+// phase, and a bus write of a coefficient overrides an update of it in the same cycle.
 
 module lms_engine #(
     parameter int TAPS = 3
@@ -76,6 +76,9 @@ module lms_engine #(
         .gclk        (update_clk)
     );
 
+    // Applied coefficients, the gain at index 0
+    logic [31:0] coef_register [COEFS];
+
     // Round robin and gain regressor delay
     logic [INDEX_WIDTH-1:0] rr;
     logic [XF_DEPTH:1][31:0] xf_delay;
@@ -128,11 +131,32 @@ module lms_engine #(
     logic signed [15:0] regressor_i;
     logic signed [15:0] regressor_q;
     logic [INDEX_WIDTH-1:0] index1;
+    logic [1:0] quadrant1;
     logic valid1;
 
     assign difference_i = 17'(signed'(d_err[15:0])) - 17'(signed'(y[15:0]));
     assign difference_q = 17'(signed'(d_err[31:16])) - 17'(signed'(y[31:16]));
-    assign adapt_on = (rr == '0) ? gain_adapt : eq_adapt;
+    assign adapt_on = (rr == '0) ? gain_adapt : (rr != INDEX_WIDTH'(CENTRE + 1)) & eq_adapt;
+
+    // The gain reaches y through the centre tap, so its gradient is turned back by the power of j
+    // nearest to the centre tap's phase. Ties and a zero tap go to the real axis.
+    logic signed [15:0] centre_i;
+    logic signed [15:0] centre_q;
+    logic centre_real;
+    logic [1:0] centre_quadrant;
+
+    assign centre_i = coef_register[CENTRE+1][15:0];
+    assign centre_q = coef_register[CENTRE+1][31:16];
+    assign centre_real = (centre_i < 0 ? -17'(centre_i) : 17'(centre_i))
+                         >= (centre_q < 0 ? -17'(centre_q) : 17'(centre_q));
+
+    always_comb begin
+        if (centre_real) begin
+            centre_quadrant = (centre_i < 0) ? 2'd2 : 2'd0;
+        end else begin
+            centre_quadrant = (centre_q < 0) ? 2'd3 : 2'd1;
+        end
+    end
 
     function automatic logic [15:0] saturate16(input logic signed [16:0] value);
         if (value > 17'sd32767) begin
@@ -151,6 +175,7 @@ module lms_engine #(
             regressor_i <= '0;
             regressor_q <= '0;
             index1 <= '0;
+            quadrant1 <= '0;
             valid1 <= 1'b0;
         end else begin
             error_i <= saturate16(difference_i);
@@ -158,6 +183,7 @@ module lms_engine #(
             regressor_i <= regressor_next[15:0];
             regressor_q <= regressor_next[31:16];
             index1 <= rr;
+            quadrant1 <= (rr == '0) ? centre_quadrant : 2'd0;
             valid1 <= pair_valid & adapt_on;
         end
     end
@@ -168,6 +194,7 @@ module lms_engine #(
     logic signed [31:0] product_qi;
     logic signed [31:0] product_iq;
     logic [INDEX_WIDTH-1:0] index2;
+    logic [1:0] quadrant2;
     logic valid2;
 
     always_ff @(posedge product_clk or negedge rst_n) begin
@@ -177,6 +204,7 @@ module lms_engine #(
             product_qi <= '0;
             product_iq <= '0;
             index2 <= '0;
+            quadrant2 <= '0;
             valid2 <= 1'b0;
         end else begin
             product_ii <= error_i * regressor_i;
@@ -184,15 +212,21 @@ module lms_engine #(
             product_qi <= error_q * regressor_i;
             product_iq <= error_i * regressor_q;
             index2 <= index1;
+            quadrant2 <= quadrant1;
             valid2 <= valid1;
         end
     end
 
-    // Stage 3: error times conjugate regressor
+    // Stage 3: error times conjugate regressor, turned back for the gain
+    logic signed [32:0] sum_i;
+    logic signed [32:0] sum_q;
     logic signed [32:0] gradient_i;
     logic signed [32:0] gradient_q;
     logic [INDEX_WIDTH-1:0] index3;
     logic valid3;
+
+    assign sum_i = 33'(product_ii) + 33'(product_qq);
+    assign sum_q = 33'(product_qi) - 33'(product_iq);
 
     always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -201,8 +235,24 @@ module lms_engine #(
             index3 <= '0;
             valid3 <= 1'b0;
         end else begin
-            gradient_i <= 33'(product_ii) + 33'(product_qq);
-            gradient_q <= 33'(product_qi) - 33'(product_iq);
+            case (quadrant2)
+                2'd1: begin
+                    gradient_i <= sum_q;
+                    gradient_q <= -sum_i;
+                end
+                2'd2: begin
+                    gradient_i <= -sum_i;
+                    gradient_q <= -sum_q;
+                end
+                2'd3: begin
+                    gradient_i <= -sum_q;
+                    gradient_q <= sum_i;
+                end
+                default: begin
+                    gradient_i <= sum_i;
+                    gradient_q <= sum_q;
+                end
+            endcase
             index3 <= index2;
             valid3 <= valid2;
         end
@@ -214,6 +264,7 @@ module lms_engine #(
     logic signed [31:0] acc_selected_i;
     logic signed [31:0] acc_selected_q;
     logic [3:0] step;
+    logic signed [33:0] half;
     logic signed [33:0] acc_sum_i;
     logic signed [33:0] acc_sum_q;
     logic signed [31:0] acc_next_i;
@@ -231,8 +282,9 @@ module lms_engine #(
     end
 
     assign step = (index3 == '0) ? gain_step : eq_step;
-    assign acc_sum_i = 34'(acc_selected_i) + 34'(gradient_i >>> step);
-    assign acc_sum_q = 34'(acc_selected_q) + 34'(gradient_q >>> step);
+    assign half = (34'sd1 <<< step) >>> 1;
+    assign acc_sum_i = 34'(acc_selected_i) + ((34'(gradient_i) + half) >>> step);
+    assign acc_sum_q = 34'(acc_selected_q) + ((34'(gradient_q) + half) >>> step);
 
     function automatic logic [31:0] saturate32(input logic signed [33:0] value);
         if (value > 34'sh0_7fff_ffff) begin
@@ -262,32 +314,17 @@ module lms_engine #(
     end
 
     // Accumulator and coefficient per index
-    logic [COEFS-1:0] acc_update;
     logic [COEFS-1:0] coef_update;
-    logic [31:0] coef_register [COEFS];
 
     for (genvar j = 0; j < COEFS; j++) begin : g_coef
         localparam logic [31:0] RESET_COEF = (j == 0 || j == CENTRE + 1) ? 32'h0000_4000 : 32'h0000_0000;
 
-        logic acc_enable;
         logic coef_enable;
-        logic acc_clk;
         logic coef_clk;
-        logic signed [31:0] accumulator_i;
-        logic signed [31:0] accumulator_q;
         logic [31:0] applied;
 
-        assign acc_update[j] = run & valid3 & (index3 == INDEX_WIDTH'(j));
         assign coef_update[j] = run & valid4 & (index4 == INDEX_WIDTH'(j));
-        assign acc_enable = acc_update[j] | coef_wr[j];
-        assign coef_enable = coef_update[j] | coef_wr[j];
-
-        clock_gate u_acc_gate (
-            .clk         (clk),
-            .enable      (acc_enable),
-            .test_enable (scan_en),
-            .gclk        (acc_clk)
-        );
+        assign coef_enable = (j == CENTRE + 1) ? coef_wr[j] : coef_update[j] | coef_wr[j];
 
         clock_gate u_coef_gate (
             .clk         (clk),
@@ -296,32 +333,63 @@ module lms_engine #(
             .gclk        (coef_clk)
         );
 
-        // The bus write takes priority over an update of the same coefficient in this cycle
-        always_ff @(posedge acc_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                accumulator_i <= {RESET_COEF[15:0], 16'h0000};
-                accumulator_q <= {RESET_COEF[31:16], 16'h0000};
-            end else if (coef_wr[j]) begin
-                accumulator_i <= {coef_wr_data[15:0], 16'h0000};
-                accumulator_q <= {coef_wr_data[31:16], 16'h0000};
-            end else begin
-                accumulator_i <= acc_next_i;
-                accumulator_q <= acc_next_q;
+        if (j == CENTRE + 1) begin : g_fixed
+            // Only the bus loads the centre tap, so it needs no accumulator
+            always_ff @(posedge coef_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    applied <= RESET_COEF;
+                end else begin
+                    applied <= coef_wr_data;
+                end
             end
+
+            assign acc_i[j] = '0;
+            assign acc_q[j] = '0;
+        end else begin : g_adapted
+            logic acc_update;
+            logic acc_enable;
+            logic acc_clk;
+            logic signed [31:0] accumulator_i;
+            logic signed [31:0] accumulator_q;
+
+            assign acc_update = run & valid3 & (index3 == INDEX_WIDTH'(j));
+            assign acc_enable = acc_update | coef_wr[j];
+
+            clock_gate u_acc_gate (
+                .clk         (clk),
+                .enable      (acc_enable),
+                .test_enable (scan_en),
+                .gclk        (acc_clk)
+            );
+
+            // The bus write takes priority over an update of the same coefficient in this cycle
+            always_ff @(posedge acc_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    accumulator_i <= {RESET_COEF[15:0], 16'h0000};
+                    accumulator_q <= {RESET_COEF[31:16], 16'h0000};
+                end else if (coef_wr[j]) begin
+                    accumulator_i <= {coef_wr_data[15:0], 16'h0000};
+                    accumulator_q <= {coef_wr_data[31:16], 16'h0000};
+                end else begin
+                    accumulator_i <= acc_next_i;
+                    accumulator_q <= acc_next_q;
+                end
+            end
+
+            always_ff @(posedge coef_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    applied <= RESET_COEF;
+                end else if (coef_wr[j]) begin
+                    applied <= coef_wr_data;
+                end else begin
+                    applied <= {accumulator_q[31:16], accumulator_i[31:16]};
+                end
+            end
+
+            assign acc_i[j] = accumulator_i;
+            assign acc_q[j] = accumulator_q;
         end
 
-        always_ff @(posedge coef_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                applied <= RESET_COEF;
-            end else if (coef_wr[j]) begin
-                applied <= coef_wr_data;
-            end else begin
-                applied <= {accumulator_q[31:16], accumulator_i[31:16]};
-            end
-        end
-
-        assign acc_i[j] = accumulator_i;
-        assign acc_q[j] = accumulator_q;
         assign coef_register[j] = applied;
     end
 
