@@ -45,6 +45,22 @@ def rnd14(value):
     return (value + 8192) >> 14
 
 
+def quadrant(c_i, c_q):
+    """Power of j nearest to the phase of c_i + j c_q, ties and zero to the real axis."""
+    if abs(c_i) >= abs(c_q):
+        return 0 if c_i >= 0 else 2
+    return 1 if c_q > 0 else 3
+
+
+def turn_back(p_i, p_q, power):
+    """p times conj(j ** power)."""
+    return ((p_i, p_q), (p_q, -p_i), (-p_i, -p_q), (-p_q, p_i))[power]
+
+
+def step_round(value, step):
+    return (value + (1 << (step - 1))) >> step if step else value
+
+
 def signed16(word):
     word &= 0xFFFF
     return word - 0x10000 if word & 0x8000 else word
@@ -227,7 +243,7 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
     acc_i = [c << 16 for c in coef_i]
     acc_q = [c << 16 for c in coef_q]
     steps = [regs.gain_step] + [regs.eq_step] * taps
-    enables = [regs.gain_adapt] + [regs.eq_adapt] * taps
+    enables = [regs.gain_adapt] + [regs.eq_adapt and k != mc for k in range(taps)]
 
     # Capture state, with the length taken at pair 0 for the whole capture
     armed = regs.armed
@@ -339,8 +355,12 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
         update = valid and enables[j]
         if update and u_bad:
             raise AssertionError(f"cycle {t}: LMS regressor holds data never received")
-        lms_p_i[i] = e_i * u_i + e_q * u_q
-        lms_p_q[i] = e_q * u_i - e_i * u_q
+        p_i = e_i * u_i + e_q * u_q
+        p_q = e_q * u_i - e_i * u_q
+        if j == 0:
+            p_i, p_q = turn_back(p_i, p_q, quadrant(coef_i[mc + 1], coef_q[mc + 1]))
+        lms_p_i[i] = p_i
+        lms_p_q[i] = p_q
         lms_j[i] = j
         lms_v[i] = update
 
@@ -353,8 +373,8 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
         # Accumulate pair t - 3
         if lms_v[i - 3]:
             j = lms_j[i - 3]
-            acc_i[j] = sat32(acc_i[j] + (lms_p_i[i - 3] >> steps[j]))
-            acc_q[j] = sat32(acc_q[j] + (lms_p_q[i - 3] >> steps[j]))
+            acc_i[j] = sat32(acc_i[j] + step_round(lms_p_i[i - 3], steps[j]))
+            acc_q[j] = sat32(acc_q[j] + step_round(lms_p_q[i - 3], steps[j]))
 
         # Delay loop filter
         next_word = word
