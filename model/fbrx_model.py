@@ -581,6 +581,30 @@ def delay_word(samples):
     return int(round(samples * 16384)) & 0xFFFFFF
 
 
+def coef_word(value):
+    return (round(value.real * 16384) & 0xFFFF) | (round(value.imag * 16384) & 0xFFFF) << 16
+
+
+def turned_centre(gain_step=6, cycles=48000, eq_adapt=False, taps=2):
+    """Gain loop with the centre tap at 1.0 and -113 degrees: final GAIN, optimum, pair error in dB."""
+    centre = 0xC516E6FE
+    optimum = complex(14873, 15476) / 16384
+    receiver = 1 / (optimum * complex(signed16(centre), signed16(centre >> 16)) / 16384)
+    times = np.arange(cycles, dtype=float)
+    ref = pack(tone_signal(times, count=6), 16)
+    obs = pack(receiver * tone_signal(times - 100.8, count=6) / 4, 14)
+    mc = (taps - 1) // 2
+    writes = [(ADDR_LOOP_GAINS, 0xC0C8 | gain_step << 8), (ADDR_DELAY, delay_word(99.8)),
+              (ADDR_EQ_COEF + 4 * mc, centre), (ADDR_CTRL, 0x11D if eq_adapt else 0x115)]
+    result = simulate(writes, [1] * cycles, ref, [1] * cycles, obs, taps=taps)
+    d = np.array([complex(*p.ref) for p in result.pairs[-4096:]])
+    y = np.array([complex(*p.obs) for p in result.pairs[-4096:]])
+    error = 10 * math.log10(np.mean(abs(d - y) ** 2) / np.mean(abs(d) ** 2))
+    gain = result.final[ADDR_GAIN]
+    return ((signed16(gain), signed16(gain >> 16)), result.final[ADDR_EQ_COEF + 4 * mc] == centre,
+            error)
+
+
 def self_test():
     failures = 0
 
@@ -619,6 +643,18 @@ def self_test():
         mean = float(np.mean(values))
         ok = mean * sign > 0
         print(f"detector: word {offset:+.1f} from L - 1 gives mean ted {mean:9.1f} "
+              f"({'pass' if ok else 'FAIL'})")
+        failures += not ok
+
+    # Gain loop with the centre tap turned beyond 90 degrees, alone and with the taps adapting
+    for taps, eq_adapt in ((2, False), (3, True)):
+        gain, centre_kept, error = turned_centre(eq_adapt=eq_adapt, taps=taps)
+        # With the taps adapting the outer taps take a share of the gain, so only GAIN alone is held
+        # to the optimum
+        near = eq_adapt or (abs(gain[0] - 14873) <= 64 and abs(gain[1] - 15476) <= 64)
+        ok = near and centre_kept and error < -40
+        print(f"gain loop: TAPS {taps}, EQ_ADAPT {int(eq_adapt)}, centre tap 0xC516E6FE: GAIN {gain}, "
+              f"centre tap {'kept' if centre_kept else 'changed'}, pair error {error:.1f} dB "
               f"({'pass' if ok else 'FAIL'})")
         failures += not ok
 
