@@ -338,7 +338,7 @@ Bits not listed read 0 and ignore writes.
      - EQ_ADAPT
      - RW
      - 0
-     - LMS updates the taps
+     - LMS updates the taps other than the centre tap
    * -
      -
      - [4]
@@ -457,21 +457,21 @@ Bits not listed read 0 and ignore writes.
      - GAIN_STEP
      - RW
      - 10
-     - LMS step shift for the gain
+     - LMS step shift for the gain, lowest value in the table below
    * -
      -
      - [15:12]
      - EQ_STEP
      - RW
      - 12
-     - LMS step shift for the taps
+     - LMS step shift for the taps, lowest value below
    * - 0x018
      - GAIN
      - [15:0]
      - I
      - RW
      - 0x4000
-     - complex gain, Q2.14
+     - complex gain, Q2.14, the observation's gain and phase
    * -
      -
      - [31:16]
@@ -492,7 +492,7 @@ Bits not listed read 0 and ignore writes.
      - I
      - RW
      - 0x4000 for k = mc, else 0
-     - tap k, Q2.14, for k < TAPS (k = 0 and 1)
+     - tap k, Q2.14, for k < TAPS (k = 0 and 1), never adapted for k = mc
    * -
      -
      - [31:16]
@@ -545,10 +545,59 @@ Any value of DELAY is safe for the datapath. A value below 0.5 (0x002000) leaves
 already at its clamp of 1, so no step follows and none is requested, and an armed capture starts as usual. With
 DELAY_ADAPT set, the loop filter lifts ``W`` to at least 1.0 at its first update.
 
+GAIN holds the gain and phase that turn the observation into the reference. The centre tap EQ_COEF_mc is never
+adapted and keeps the value last written to it (1.0 after reset). With EQ_ADAPT set the other taps adapt and take
+the shape of the observation around the centre tap, so their values are relative to it. Where the signal fills only
+part of the band, taps on both sides of the centre can also take a share of the in-band gain, and GAIN then differs
+from the observation's gain by that share. Software adapts gain and phase with GAIN_ADAPT and normally leaves the
+centre tap at 1.0. A centre tap written to another value scales and turns the path, and the adapted GAIN then
+divides by it. GAIN converges from any value written to GAIN and to the centre tap, within the step limits below.
+
 A GAIN or EQ_COEF_k write sets the coefficient and its LMS accumulator, and adaptation continues from the written
 value. A write to DELAY, GAIN or EQ_COEF_k reloads the accumulator from the register's new value even where no byte
 strobe is set, which clears the accumulator bits below the register. The split-stage values of ``D``, ``s`` and
 ``mu`` are shown in DELAY_APPLIED.
+
+A step shift below the lowest value in the table can make the gain and tap loops oscillate or run away. For
+GAIN_STEP the limit depends on the level of the observation at the Farrow output, where it has the reference's
+scale (four times the 14-bit observation), and on the magnitude of the centre tap. For EQ_STEP it depends on the
+level of the gain stage's output, which is the reference's level at ``|c_mc|`` = 1 and rises by
+``20 log10(1 / |c_mc|)`` dB for a smaller centre tap. Levels are given below a full-scale constant envelope
+(``I^2 + Q^2 = 2^30``), so -10 dBFS is an rms magnitude of 10,362. In general GAIN_STEP must be at least
+``log2(20 |c_mc| P / 2^30)`` and EQ_STEP at least ``log2(20 P / 2^30)``, with P the mean power of the respective
+signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - GAIN_STEP, ``|c_mc|`` = 0.5
+     - GAIN_STEP, ``|c_mc|`` = 1
+     - GAIN_STEP, ``|c_mc|`` = 2
+     - EQ_STEP
+   * - -10 dBFS or below
+     - 0
+     - 1
+     - 2
+     - 1
+   * - -7 dBFS
+     - 1
+     - 2
+     - 3
+     - 2
+   * - -4 dBFS
+     - 2
+     - 3
+     - 4
+     - 3
+   * - 0 dBFS
+     - 4
+     - 5
+     - 6
+     - 5
+
+The reset values (GAIN_STEP 10, EQ_STEP 12) are safe at every level.
 
 CAPTURE_LENGTH was added by the release 1.2 ECO. Release 1.1's netlist reads 0 at 0x038 and ignores writes there.
 A capture takes 512 to 4,096 pairs in whole banks, and with BANKS = 7 the block behaves exactly as release 1.1.

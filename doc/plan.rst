@@ -371,12 +371,15 @@ LMS engine
 ==========
 
 One engine updates the gain and the ``TAPS`` taps, one coefficient per cycle. Index ``j = 0`` is the gain ``g`` and
-``j = k + 1`` is tap ``c_k``. Each has an accumulator ``acc_j`` and an applied register equal to ``acc_j[31:16]``.
-At reset ``g`` and ``c_mc`` are 1.0 (``c_0`` at ``TAPS = 2``), the other taps 0, and every accumulator is its
-coefficient shifted left by 16.
+``j = k + 1`` is tap ``c_k``. The error fixes only the product of ``g`` and the taps, and nothing would hold how
+they share the observation's gain and phase, so we never adapt the centre tap ``c_mc``. It keeps the value last
+written to it, and ``g`` carries the observation's gain and phase while the other taps carry its shape around the
+centre tap. Every other coefficient has an accumulator ``acc_j`` and an applied register equal to
+``acc_j[31:16]``. At reset ``g`` and ``c_mc`` are 1.0 (``c_0`` at ``TAPS = 2``), the other taps 0, and every
+accumulator is its coefficient shifted left by 16.
 
-The round-robin index steps 0, 1, .. TAPS, 0 and restarts at 0 while the hold-off runs. At ``TAPS = 2`` each
-coefficient gets every third pair::
+The round-robin index steps 0, 1, .. TAPS, 0 and restarts at 0 while the hold-off runs. The centre tap keeps its
+slot and does no update in it. At ``TAPS = 2`` each coefficient gets every third pair::
 
     rr(t+1) = (HO(t) != 0) ? 0 : (rr(t) == TAPS ? 0 : rr(t) + 1)
 
@@ -384,16 +387,58 @@ For the pair in cycle n (``y(n)`` and ``d_err(n)`` in their registers)::
 
     e(n+1)   = sat16(d_err(n) - y(n))                       per part
     j(n+1)   = rr(n)
-    v(n+1)   = pair_valid(n) and (j == 0 ? GAIN_ADAPT : EQ_ADAPT)
+    v(n+1)   = pair_valid(n) and (j == 0 ? GAIN_ADAPT : EQ_ADAPT and j != mc + 1)
     u(n+1)   = j == 0 ? xf(n-5-mc) : xg(n-3-k)               for j = k + 1
+    q(n+1)   = j == 0 ? quad(c_mc(n)) : 0
     n+2      : the four real products of e and u are registered
-    p(n+3)   = e * conj(u)          pI = eI*uI + eQ*uQ, pQ = eQ*uI - eI*uQ
-    acc_j(n+4) = sat32(acc_j + (p >>> STEP))                 if v
+    p(n+3)   = conj(j^q) * e * conj(u)
+    acc_j(n+4) = sat32(acc_j + rndS(p))                      if v
     coef_j(n+5) = acc_j(n+4)[31:16]                          if v
 
-``STEP`` is GAIN_STEP for ``j = 0`` and EQ_STEP otherwise. The regressor for a tap is the history sample that
-produced ``y(n)``, and for the gain it is the Farrow output that the gain multiplied for the centre tap
-(``xf(n-5)`` at ``TAPS = 2``).
+``S`` is GAIN_STEP for ``j = 0`` and EQ_STEP otherwise, and ``rndS(v) = (v + 2^(S-1)) >>> S`` for ``S > 0`` and
+``v`` for ``S = 0``, per part. A floor would bias every coefficient by half an LSB of the step per update. The
+regressor for a tap is the history sample that produced ``y(n)``, and for the gain it is the Farrow output that
+the gain multiplied for the centre tap (``xf(n-5)`` at ``TAPS = 2``).
+
+The gain reaches ``y`` through ``c_mc``, so its exact regressor would be ``c_mc * xf``. Against ``xf`` alone the
+update is the true gradient turned by the phase of ``c_mc``, and beyond 90 degrees it drives ``g`` away from the
+optimum. Because ``c_mc`` is constant while the loops run, any fixed regressor ``j^q * xf`` with ``j^q`` within 90
+degrees of ``c_mc`` has the same fixed point (``E[e conj(j^q u)] = conj(j^q) E[e conj(u)]``), and only the speed
+of convergence changes. We take the power of j nearest to the phase of ``c_mc``, which is at most 45 degrees off
+and needs no multiplier. ``quad`` and the turn of ``p = pI + j pQ`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - q
+     - ``quad(c)``, with ``c = cI + j cQ``
+     - turned ``p``
+   * - 0
+     - ``|cI| >= |cQ|`` and ``cI >= 0``
+     - ``(pI, pQ)``
+   * - 1
+     - ``|cI| < |cQ|`` and ``cQ > 0``
+     - ``(pQ, -pI)``
+   * - 2
+     - ``|cI| >= |cQ|`` and ``cI < 0``
+     - ``(-pI, -pQ)``
+   * - 3
+     - ``|cI| < |cQ|`` and ``cQ < 0``
+     - ``(-pQ, pI)``
+
+Ties go to the real axis, and a centre tap of 0 gives q = 0. The turn is exact, because ``p`` lies within
+``[-2^31, 2^31]`` and its negation fits the 33-bit product. For example EQ_COEF_0 = 0xC516E6FE (1.0 at -113
+degrees, ``cI = -6402``, ``cQ = -15082``) gives q = 3, a regressor 23 degrees from the exact one.
+
+The gain loop's gain per update is about ``mu = |c_mc| * Pxf * 2^-(30 + GAIN_STEP)``, where ``Pxf`` is the mean of
+``xfI^2 + xfQ^2``, and a tap's is ``Pxg * 2^-(30 + EQ_STEP)`` with ``Pxg`` the mean power of ``xg``. Each update
+reaches the error ten cycles later, after two or three more updates of the same coefficient at ``TAPS = 2``. In the
+model the gain alone settles at every phase of ``c_mc`` up to ``mu = 0.1``, stays 30 to 40 dB above its floor at
+0.2 with ``c_mc`` 45 degrees off the axis, and runs away at 0.37. With the gain and the taps adapting together at
+``TAPS = 4`` and a -7 dBFS signal, the gain ran away at ``mu = 0.1``, while 0.05 on every loop settled at all the
+levels (-16 to -7 dBFS), phases and centre tap magnitudes (0.5 to 2) we tried. The interface's lowest GAIN_STEP and
+EQ_STEP therefore keep ``mu`` at 0.05 or below.
 
 A bus write to coefficient ``j`` in core cycle w sets ``coef_j(w+1)`` to the written word and ``acc_j(w+1)`` to
 the written word shifted left by 16 in each part. An LMS update of ``j`` that lands in the same cycle is dropped.
