@@ -131,14 +131,13 @@ module lms_engine #(
     logic signed [15:0] regressor_i;
     logic signed [15:0] regressor_q;
     logic [INDEX_WIDTH-1:0] index1;
-    logic [1:0] quadrant1;
     logic valid1;
 
     assign difference_i = 17'(signed'(d_err[15:0])) - 17'(signed'(y[15:0]));
     assign difference_q = 17'(signed'(d_err[31:16])) - 17'(signed'(y[31:16]));
     assign adapt_on = (rr == '0) ? gain_adapt : (rr != INDEX_WIDTH'(CENTRE + 1)) & eq_adapt;
 
-    // The gain reaches y through the centre tap, so its gradient is turned back by the power of j
+    // The gain reaches y through the centre tap, so its error is turned back by the power of j
     // nearest to the centre tap's phase. Ties and a zero tap go to the real axis.
     logic signed [15:0] centre_i;
     logic signed [15:0] centre_q;
@@ -151,11 +150,38 @@ module lms_engine #(
                          >= (centre_q < 0 ? -17'(centre_q) : 17'(centre_q));
 
     always_comb begin
-        if (centre_real) begin
+        if (rr != '0) begin
+            centre_quadrant = 2'd0;
+        end else if (centre_real) begin
             centre_quadrant = (centre_i < 0) ? 2'd2 : 2'd0;
         end else begin
             centre_quadrant = (centre_q < 0) ? 2'd3 : 2'd1;
         end
+    end
+
+    // The 17-bit difference negates without overflow, so the turn comes before the saturation
+    logic signed [16:0] turned_i;
+    logic signed [16:0] turned_q;
+
+    always_comb begin
+        case (centre_quadrant)
+            2'd1: begin
+                turned_i = difference_q;
+                turned_q = -difference_i;
+            end
+            2'd2: begin
+                turned_i = -difference_i;
+                turned_q = -difference_q;
+            end
+            2'd3: begin
+                turned_i = -difference_q;
+                turned_q = difference_i;
+            end
+            default: begin
+                turned_i = difference_i;
+                turned_q = difference_q;
+            end
+        endcase
     end
 
     function automatic logic [15:0] saturate16(input logic signed [16:0] value);
@@ -175,15 +201,13 @@ module lms_engine #(
             regressor_i <= '0;
             regressor_q <= '0;
             index1 <= '0;
-            quadrant1 <= '0;
             valid1 <= 1'b0;
         end else begin
-            error_i <= saturate16(difference_i);
-            error_q <= saturate16(difference_q);
+            error_i <= saturate16(turned_i);
+            error_q <= saturate16(turned_q);
             regressor_i <= regressor_next[15:0];
             regressor_q <= regressor_next[31:16];
             index1 <= rr;
-            quadrant1 <= (rr == '0) ? centre_quadrant : 2'd0;
             valid1 <= pair_valid & adapt_on;
         end
     end
@@ -194,7 +218,6 @@ module lms_engine #(
     logic signed [31:0] product_qi;
     logic signed [31:0] product_iq;
     logic [INDEX_WIDTH-1:0] index2;
-    logic [1:0] quadrant2;
     logic valid2;
 
     always_ff @(posedge product_clk or negedge rst_n) begin
@@ -204,7 +227,6 @@ module lms_engine #(
             product_qi <= '0;
             product_iq <= '0;
             index2 <= '0;
-            quadrant2 <= '0;
             valid2 <= 1'b0;
         end else begin
             product_ii <= error_i * regressor_i;
@@ -212,21 +234,15 @@ module lms_engine #(
             product_qi <= error_q * regressor_i;
             product_iq <= error_i * regressor_q;
             index2 <= index1;
-            quadrant2 <= quadrant1;
             valid2 <= valid1;
         end
     end
 
-    // Stage 3: error times conjugate regressor, turned back for the gain
-    logic signed [32:0] sum_i;
-    logic signed [32:0] sum_q;
+    // Stage 3: error times conjugate regressor
     logic signed [32:0] gradient_i;
     logic signed [32:0] gradient_q;
     logic [INDEX_WIDTH-1:0] index3;
     logic valid3;
-
-    assign sum_i = 33'(product_ii) + 33'(product_qq);
-    assign sum_q = 33'(product_qi) - 33'(product_iq);
 
     always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -235,24 +251,8 @@ module lms_engine #(
             index3 <= '0;
             valid3 <= 1'b0;
         end else begin
-            case (quadrant2)
-                2'd1: begin
-                    gradient_i <= sum_q;
-                    gradient_q <= -sum_i;
-                end
-                2'd2: begin
-                    gradient_i <= -sum_i;
-                    gradient_q <= -sum_q;
-                end
-                2'd3: begin
-                    gradient_i <= -sum_q;
-                    gradient_q <= sum_i;
-                end
-                default: begin
-                    gradient_i <= sum_i;
-                    gradient_q <= sum_q;
-                end
-            endcase
+            gradient_i <= 33'(product_ii) + 33'(product_qq);
+            gradient_q <= 33'(product_qi) - 33'(product_iq);
             index3 <= index2;
             valid3 <= valid2;
         end
@@ -264,7 +264,8 @@ module lms_engine #(
     logic signed [31:0] acc_selected_i;
     logic signed [31:0] acc_selected_q;
     logic [3:0] step;
-    logic signed [33:0] half;
+    logic round_up_i;
+    logic round_up_q;
     logic signed [33:0] acc_sum_i;
     logic signed [33:0] acc_sum_q;
     logic signed [31:0] acc_next_i;
@@ -282,9 +283,11 @@ module lms_engine #(
     end
 
     assign step = (index3 == '0) ? gain_step : eq_step;
-    assign half = (34'sd1 <<< step) >>> 1;
-    assign acc_sum_i = 34'(acc_selected_i) + ((34'(gradient_i) + half) >>> step);
-    assign acc_sum_q = 34'(acc_selected_q) + ((34'(gradient_q) + half) >>> step);
+    // Round to nearest: the bit below the shift carries into the accumulator adder
+    assign round_up_i = (step != '0) && gradient_i[6'(step) - 6'd1];
+    assign round_up_q = (step != '0) && gradient_q[6'(step) - 6'd1];
+    assign acc_sum_i = 34'(acc_selected_i) + 34'(gradient_i >>> step) + 34'($signed({1'b0, round_up_i}));
+    assign acc_sum_q = 34'(acc_selected_q) + 34'(gradient_q >>> step) + 34'($signed({1'b0, round_up_q}));
 
     function automatic logic [31:0] saturate32(input logic signed [33:0] value);
         if (value > 34'sh0_7fff_ffff) begin
