@@ -52,9 +52,9 @@ def quadrant(c_i, c_q):
     return 1 if c_q > 0 else 3
 
 
-def turn_back(p_i, p_q, power):
-    """p times conj(j ** power)."""
-    return ((p_i, p_q), (p_q, -p_i), (-p_i, -p_q), (-p_q, p_i))[power]
+def turn_back(value_i, value_q, power):
+    """value times conj(j ** power)."""
+    return ((value_i, value_q), (value_q, -value_i), (-value_i, -value_q), (-value_q, value_i))[power]
 
 
 def step_round(value, step):
@@ -350,17 +350,16 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
             u_i = xg_i[u_index]
             u_q = xg_q[u_index]
             u_bad = xg_bad[u_index]
-        e_i = sat16(d_i - o_i)
-        e_q = sat16(d_q - o_q)
+        difference = (d_i - o_i, d_q - o_q)
+        if j == 0:
+            difference = turn_back(*difference, quadrant(coef_i[mc + 1], coef_q[mc + 1]))
+        e_i = sat16(difference[0])
+        e_q = sat16(difference[1])
         update = valid and enables[j]
         if update and u_bad:
             raise AssertionError(f"cycle {t}: LMS regressor holds data never received")
-        p_i = e_i * u_i + e_q * u_q
-        p_q = e_q * u_i - e_i * u_q
-        if j == 0:
-            p_i, p_q = turn_back(p_i, p_q, quadrant(coef_i[mc + 1], coef_q[mc + 1]))
-        lms_p_i[i] = p_i
-        lms_p_q[i] = p_q
+        lms_p_i[i] = e_i * u_i + e_q * u_q
+        lms_p_q[i] = e_q * u_i - e_i * u_q
         lms_j[i] = j
         lms_v[i] = update
 
