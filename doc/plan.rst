@@ -385,13 +385,13 @@ slot and does no update in it. At ``TAPS = 2`` each coefficient gets every third
 
 For the pair in cycle n (``y(n)`` and ``d_err(n)`` in their registers)::
 
-    e(n+1)   = sat16(d_err(n) - y(n))                       per part
+    q(n)     = rr(n) == 0 ? quad(c_mc(n)) : 0
+    e(n+1)   = sat16(conj(j^q(n)) * (d_err(n) - y(n)))      saturated per part
     j(n+1)   = rr(n)
     v(n+1)   = pair_valid(n) and (j == 0 ? GAIN_ADAPT : EQ_ADAPT and j != mc + 1)
     u(n+1)   = j == 0 ? xf(n-5-mc) : xg(n-3-k)               for j = k + 1
-    q(n+1)   = j == 0 ? quad(c_mc(n)) : 0
     n+2      : the four real products of e and u are registered
-    p(n+3)   = conj(j^q) * e * conj(u)
+    p(n+3)   = e * conj(u)          pI = eI*uI + eQ*uQ, pQ = eQ*uI - eI*uQ
     acc_j(n+4) = sat32(acc_j + rndS(p))                      if v
     coef_j(n+5) = acc_j(n+4)[31:16]                          if v
 
@@ -405,7 +405,9 @@ update is the true gradient turned by the phase of ``c_mc``, and beyond 90 degre
 optimum. Because ``c_mc`` is constant while the loops run, any fixed regressor ``j^q * xf`` with ``j^q`` within 90
 degrees of ``c_mc`` has the same fixed point (``E[e conj(j^q u)] = conj(j^q) E[e conj(u)]``), and only the speed
 of convergence changes. We take the power of j nearest to the phase of ``c_mc``, which is at most 45 degrees off
-and needs no multiplier. ``quad`` and the turn of ``p = pI + j pQ`` are:
+and needs no multiplier. The turn is applied to the error instead of the regressor, which gives the same product,
+and to the 17-bit difference ``r = d_err - y`` ahead of the saturation, where a negation cannot overflow. ``quad``
+and the turned difference are:
 
 .. list-table::
    :header-rows: 1
@@ -413,23 +415,22 @@ and needs no multiplier. ``quad`` and the turn of ``p = pI + j pQ`` are:
 
    * - q
      - ``quad(c)``, with ``c = cI + j cQ``
-     - turned ``p``
+     - ``conj(j^q) * r``
    * - 0
      - ``|cI| >= |cQ|`` and ``cI >= 0``
-     - ``(pI, pQ)``
+     - ``(rI, rQ)``
    * - 1
      - ``|cI| < |cQ|`` and ``cQ > 0``
-     - ``(pQ, -pI)``
+     - ``(rQ, -rI)``
    * - 2
      - ``|cI| >= |cQ|`` and ``cI < 0``
-     - ``(-pI, -pQ)``
+     - ``(-rI, -rQ)``
    * - 3
      - ``|cI| < |cQ|`` and ``cQ < 0``
-     - ``(-pQ, pI)``
+     - ``(-rQ, rI)``
 
-Ties go to the real axis, and a centre tap of 0 gives q = 0. The turn is exact, because ``p`` lies within
-``[-2^31, 2^31]`` and its negation fits the 33-bit product. For example EQ_COEF_0 = 0xC516E6FE (1.0 at -113
-degrees, ``cI = -6402``, ``cQ = -15082``) gives q = 3, a regressor 23 degrees from the exact one.
+Ties go to the real axis, and a centre tap of 0 gives q = 0. For example EQ_COEF_0 = 0xC516E6FE (1.0 at -113
+degrees, ``cI = -6402``, ``cQ = -15082``) gives q = 3, which is 23 degrees from the exact turn.
 
 The gain loop's gain per update is about ``mu = |c_mc| * Pxf * 2^-(30 + GAIN_STEP)``, where ``Pxf`` is the mean of
 ``xfI^2 + xfQ^2``, and a tap's is ``Pxg * 2^-(30 + EQ_STEP)`` with ``Pxg`` the mean power of ``xg``. Each update
