@@ -551,7 +551,8 @@ the shape of the observation around the centre tap, so their values are relative
 part of the band, taps on both sides of the centre can also take a share of the in-band gain, and GAIN then differs
 from the observation's gain by that share. Software adapts gain and phase with GAIN_ADAPT and normally leaves the
 centre tap at 1.0. A centre tap written to another value scales and turns the path, and the adapted GAIN then
-divides by it. GAIN converges from any value written to GAIN and to the centre tap, within the step limits below.
+divides by it. GAIN converges from any written value at any phase of the centre tap, for a centre tap magnitude of
+0.5 to 2 and within the step limits below. The optimum GAIN must lie within the Q2.14 range.
 
 A GAIN or EQ_COEF_k write sets the coefficient and its LMS accumulator, and adaptation continues from the written
 value. A write to DELAY, GAIN or EQ_COEF_k reloads the accumulator from the register's new value even where no byte
@@ -564,8 +565,8 @@ scale (four times the 14-bit observation), and on the magnitude of the centre ta
 level of the gain stage's output, which is the reference's level at ``|c_mc|`` = 1 and rises by
 ``20 log10(1 / |c_mc|)`` dB for a smaller centre tap. Levels are given below a full-scale constant envelope
 (``I^2 + Q^2 = 2^30``), so -10 dBFS is an rms magnitude of 10,362. In general GAIN_STEP must be at least
-``log2(20 |c_mc| P / 2^30)`` and EQ_STEP at least ``log2(20 P / 2^30)``, with P the mean power of the respective
-signal.
+``log2(20 |c_mc| P / 2^30)`` and EQ_STEP at least ``log2(20 P / 2^30)``, each rounded up, with P the mean power
+of the respective signal.
 
 .. list-table::
    :header-rows: 1
