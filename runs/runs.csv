@@ -43,3 +43,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 20c,e71a396,"make signoff --record from a fresh clone (releases 1.1, 1.2, 1.4, and release 1.5's flop choice and configuration)",+0.542,0,+0.087,0,0,757429,51150,"make signoff exit 2 in 8,465 s: releases 1.1, 1.2 and 1.4 SIGNOFF PASS (29, 30, 30 passed), records unchanged; release 1.4's final DEF and netlist equal to run 19d's; hold-layout STOP at the flop choice; fbrx_align_adapt_hold SIGNOFF FAIL (3 passed; bench, coverage, mutants and gatesim on the commit's release 1.2 bench, record under a stale pending row)"
 20d,e6ba1de (run 20c's build),make signoff-hold --record: release 1.5's part of make signoff on the final commit,,,,,,,38717,"exit 2 in 576 s from the flop choice (STOP); fbrx_align_adapt_hold SIGNOFF OPEN, 6 passed (bench 16 of 16, coverage, mutants), 7 figures recorded; 14 of 14 four-state runs; model and 8 cases pass; planted hold faults caught; reset check passes; synthesized netlist proved in 30 s; flop query, used spare and clock wiring fault runs pass (6, 9, 5)"
 20e,3223a29 (run 20c's build),signoff --release on release 1.4's configuration,+0.542,0,+0.087,0,0,757429,51150,"SIGNOFF PASS fbrx_align_spare_cells: 31 passed (release bars, records of run 19d), exit 0 in 2,281 s: release 1.4 stays signed off with the release 1.5 commits in place"
+21,30178be,synthesis,,,,,,541617,38281,"LMS repairs (fixed centre tap, turned gain error, rounded step): u_lms 7,100 cells against 7,089, block 38,281 against 38,287 on de5c1cf; simulator passes 7 runs, sign-off bench 16 of 16"
