@@ -58,6 +58,20 @@ def envelope(part_i, part_q):
     part_i = round_shift(part_i, ENVELOPE_SHIFT)
     part_q = round_shift(part_q, ENVELOPE_SHIFT)
     return part_i * part_i + part_q * part_q
+def quadrant(c_i, c_q):
+    """Power of j nearest to the phase of c_i + j c_q, ties and zero to the real axis."""
+    if abs(c_i) >= abs(c_q):
+        return 0 if c_i >= 0 else 2
+    return 1 if c_q > 0 else 3
+
+
+def turn_back(value_i, value_q, power):
+    """value times conj(j ** power)."""
+    return ((value_i, value_q), (value_q, -value_i), (-value_i, -value_q), (-value_q, value_i))[power]
+
+
+def step_round(value, step):
+    return (value + (1 << (step - 1))) >> step if step else value
 
 
 def signed16(word):
@@ -243,7 +257,7 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
     acc_i = [c << 16 for c in coef_i]
     acc_q = [c << 16 for c in coef_q]
     steps = [regs.gain_step] + [regs.eq_step] * taps
-    enables = [regs.gain_adapt] + [regs.eq_adapt] * taps
+    enables = [regs.gain_adapt] + [regs.eq_adapt and k != mc for k in range(taps)]
 
     # Capture state, with the length taken at pair 0 for the whole capture
     armed = regs.armed
@@ -351,8 +365,11 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
             u_i = xg_i[u_index]
             u_q = xg_q[u_index]
             u_bad = xg_bad[u_index]
-        e_i = sat16(d_i - o_i)
-        e_q = sat16(d_q - o_q)
+        difference = (d_i - o_i, d_q - o_q)
+        if j == 0:
+            difference = turn_back(*difference, quadrant(coef_i[mc + 1], coef_q[mc + 1]))
+        e_i = sat16(difference[0])
+        e_q = sat16(difference[1])
         update = valid and enables[j]
         if update and u_bad:
             raise AssertionError(f"cycle {t}: LMS regressor holds data never received")
@@ -370,8 +387,8 @@ def simulate(writes, ref_valid, ref_data, obs_valid, obs_data, taps=2, idle=64, 
         # Accumulate pair t - 3
         if lms_v[i - 3]:
             j = lms_j[i - 3]
-            acc_i[j] = sat32(acc_i[j] + (lms_p_i[i - 3] >> steps[j]))
-            acc_q[j] = sat32(acc_q[j] + (lms_p_q[i - 3] >> steps[j]))
+            acc_i[j] = sat32(acc_i[j] + step_round(lms_p_i[i - 3], steps[j]))
+            acc_q[j] = sat32(acc_q[j] + step_round(lms_p_q[i - 3], steps[j]))
 
         # Delay loop filter
         next_word = word
@@ -588,6 +605,30 @@ def delay_word(samples):
     return int(round(samples * 16384)) & 0xFFFFFF
 
 
+def coef_word(value):
+    return (round(value.real * 16384) & 0xFFFF) | (round(value.imag * 16384) & 0xFFFF) << 16
+
+
+def turned_centre(gain_step=6, cycles=48000, eq_adapt=False, taps=2):
+    """Gain loop with the centre tap at 1.0 and -113 degrees: final GAIN, optimum, pair error in dB."""
+    centre = 0xC516E6FE
+    optimum = complex(14873, 15476) / 16384
+    receiver = 1 / (optimum * complex(signed16(centre), signed16(centre >> 16)) / 16384)
+    times = np.arange(cycles, dtype=float)
+    ref = pack(tone_signal(times, count=6), 16)
+    obs = pack(receiver * tone_signal(times - 100.8, count=6) / 4, 14)
+    mc = (taps - 1) // 2
+    writes = [(ADDR_LOOP_GAINS, 0xC0C8 | gain_step << 8), (ADDR_DELAY, delay_word(99.8)),
+              (ADDR_EQ_COEF + 4 * mc, centre), (ADDR_CTRL, 0x11D if eq_adapt else 0x115)]
+    result = simulate(writes, [1] * cycles, ref, [1] * cycles, obs, taps=taps)
+    d = np.array([complex(*p.ref) for p in result.pairs[-4096:]])
+    y = np.array([complex(*p.obs) for p in result.pairs[-4096:]])
+    error = 10 * math.log10(np.mean(abs(d - y) ** 2) / np.mean(abs(d) ** 2))
+    gain = result.final[ADDR_GAIN]
+    return ((signed16(gain), signed16(gain >> 16)), result.final[ADDR_EQ_COEF + 4 * mc] == centre,
+            error)
+
+
 def self_test():
     failures = 0
 
@@ -682,6 +723,17 @@ def self_test():
     print(f"delay loop: reset gains, {cycles} cycles, W moved {drift:+.4f} "
           f"({'pass' if ok else 'FAIL'})")
     failures += not ok
+    # Gain loop with the centre tap turned beyond 90 degrees, alone and with the taps adapting
+    for taps, eq_adapt in ((2, False), (3, True)):
+        gain, centre_kept, error = turned_centre(eq_adapt=eq_adapt, taps=taps)
+        # With the taps adapting the outer taps take a share of the gain, so only GAIN alone is held
+        # to the optimum
+        near = eq_adapt or (abs(gain[0] - 14873) <= 64 and abs(gain[1] - 15476) <= 64)
+        ok = near and centre_kept and error < -40
+        print(f"gain loop: TAPS {taps}, EQ_ADAPT {int(eq_adapt)}, centre tap 0xC516E6FE: GAIN {gain}, "
+              f"centre tap {'kept' if centre_kept else 'changed'}, pair error {error:.1f} dB "
+              f"({'pass' if ok else 'FAIL'})")
+        failures += not ok
 
     print("self-test", "FAILED" if failures else "passed")
     return failures == 0
