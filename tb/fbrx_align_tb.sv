@@ -2155,10 +2155,33 @@ module fbrx_align_tb;
 
     // Run selection
 
-    initial begin : run
-        #1;
-        case (test_name)
-            "workload", "gaps", "delay_ramp", "delay_min", "delay_max": run_vectors(test_name);
+    // Monitors and sources back to their state at time 0, for the next test of a list
+    task automatic clear_bench_state();
+        source = SOURCE_IDLE;
+        ref_enable = 1'b1;
+        obs_enable = 1'b1;
+        stream_monitor_enable = 1'b0;
+        last_pair_tdata = '0;
+        compare_enable = 1'b0;
+        constant_check = 1'b0;
+        capture_tracking = 1'b0;
+        expect_core_blocked = 1'b0;
+        output_x_check = 1'b0;
+        pairs_seen = 0;
+        expect_index = 0;
+        stim_index = 0;
+        stim_done = 1'b0;
+        longest_gap = 0;
+        capture_number = 0;
+        capture_index = 0;
+        length_from.delete();
+        first_cycle_of.delete();
+        last_cycle_of.delete();
+    endtask
+
+    task automatic run_test(string name);
+        case (name)
+            "workload", "gaps", "delay_ramp", "delay_min", "delay_max": run_vectors(name);
             "core_reset": test_core_reset();
             "bus_reset": test_bus_reset();
             "readback": test_readback();
@@ -2166,8 +2189,23 @@ module fbrx_align_tb;
             "registers": test_registers();
             "shift": test_shift();
             "capture_length": test_capture_length();
-            default: report_error($sformatf("unknown test '%s'", test_name));
+            default: report_error($sformatf("unknown test '%s'", name));
         endcase
+    endtask
+
+    // +test takes a comma-separated list, each test from its own reset
+    initial begin : run
+        int first;
+        #1;
+        first = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+            if (i == test_name.len() || test_name[i] == ",") begin
+                if (first > 0)
+                    clear_bench_state();
+                run_test(test_name.substr(first, i - 1));
+                first = i + 1;
+            end
+        end
         finish_run();
     end
 
