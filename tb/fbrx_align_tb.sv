@@ -371,6 +371,58 @@ module fbrx_align_tb;
         end
     end
 
+    // Handshakes against the core reset
+
+    // The core reset synchronizer as specified: two flops on clk, so the reset takes effect at the second
+    // core edge after rst_n falls and ends at the second after it rises.
+    logic   core_sync_first = 1'b0;
+    logic   core_sync_second = 1'b0;
+    longint core_reset_edge = -1;
+    longint core_release_edge = -1;
+
+    always @(posedge clk) begin
+        if (core_sync_second === 1'b1 && core_sync_first !== 1'b1)
+            core_reset_edge <= core_cycle;
+        if (core_sync_second !== 1'b1 && core_sync_first === 1'b1)
+            core_release_edge <= core_cycle;
+        core_sync_second <= core_sync_first;
+        core_sync_first <= rst_n;
+    end
+
+    // Core edges of the last handshake on each channel, and of the bus edge that raised each response
+    longint aw_edge = -1;
+    longint w_edge = -1;
+    longint ar_edge = -1;
+    longint b_edge = -1;
+    longint r_edge = -1;
+    logic   b_seen = 1'b0;
+    logic   r_seen = 1'b0;
+
+    // Sampled just before a bus edge. No channel may be taken at an edge at which the core reset takes
+    // effect, inside the reset, or at the edge that ends it, because the bus side cannot have seen the
+    // release by then.
+    always @(negedge clk) begin
+        if (s_axil_aclk === 1'b0) begin
+            longint next_edge;
+            next_edge = core_cycle + 1;
+            if (bus.monitor_enable && s_axil_aresetn === 1'b1 &&
+                (core_sync_first !== 1'b1 || core_sync_second !== 1'b1) &&
+                ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1) ||
+                 (s_axil_arvalid && s_axil_arready === 1'b1)))
+                report_error($sformatf("transfer taken at core edge %0d while the core is in reset (aw %b w %b ar %b, reset from edge %0d)",
+                                       next_edge, s_axil_awvalid && s_axil_awready,
+                                       s_axil_wvalid && s_axil_wready, s_axil_arvalid && s_axil_arready,
+                                       (core_sync_second === 1'b1) ? next_edge : core_reset_edge));
+            if (s_axil_awvalid && s_axil_awready === 1'b1) aw_edge = next_edge;
+            if (s_axil_wvalid && s_axil_wready === 1'b1) w_edge = next_edge;
+            if (s_axil_arvalid && s_axil_arready === 1'b1) ar_edge = next_edge;
+            if (s_axil_bvalid === 1'b1 && !b_seen) b_edge = next_edge - 2;
+            if (s_axil_rvalid === 1'b1 && !r_seen) r_edge = next_edge - 2;
+            b_seen = (s_axil_bvalid === 1'b1) && !s_axil_bready;
+            r_seen = (s_axil_rvalid === 1'b1) && !s_axil_rready;
+        end
+    end
+
     // Scan outputs and unknown outputs
 
     bit output_x_check = 1'b0;
@@ -2153,6 +2205,181 @@ module fbrx_align_tb;
         test_length_resets();
     endtask
 
+    // Transfers that a core reset meets
+
+    // A transfer taken before the core reset takes effect and answered after that edge must end with SLVERR
+    // and read data 0. One answered at or before that edge was served as usual.
+    function automatic bit met_by_reset(longint accepted, longint answered);
+        return accepted < core_reset_edge && answered > core_reset_edge;
+    endfunction
+
+    function automatic void check_reset_response(string what, longint accepted, longint answered,
+                                                 logic [1:0] resp, bit is_read, logic [31:0] data,
+                                                 logic [31:0] served_data);
+        string timing;
+        timing = $sformatf("taken at edge %0d, core reset from edge %0d to %0d, answered at edge %0d", accepted,
+                           core_reset_edge, core_release_edge, answered);
+        if (met_by_reset(accepted, answered)) begin
+            if (resp !== RESP_SLVERR || (is_read && data !== 32'h0))
+                report_error(is_read ? $sformatf("%s %s with %b and %08h, expected SLVERR and 0", what, timing, resp,
+                                                 data)
+                                     : $sformatf("%s %s with %b, expected SLVERR", what, timing, resp));
+        end else if (accepted > core_release_edge || answered <= core_reset_edge) begin
+            if (resp !== RESP_OKAY || (is_read && data !== served_data))
+                report_error(is_read ? $sformatf("%s %s with %b and %08h, expected OKAY and %08h", what, timing,
+                                                 resp, data, served_data)
+                                     : $sformatf("%s %s with %b, expected OKAY", what, timing, resp));
+        end
+    endfunction
+
+    // Drop rst_n so that the core reset takes effect at the given core edge, and raise it two core periods
+    // later. The synchronizer puts that edge two edges after the fall.
+    task automatic core_reset_at(longint reset_edge);
+        while (core_cycle < reset_edge - 2)
+            @(negedge clk);
+        if (core_cycle != reset_edge - 2)
+            report_error($sformatf("core reset meant for edge %0d placed too late", reset_edge));
+        tdata_may_reset = 1'b1;
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic test_reset_pending();
+        logic [31:0] data;
+        logic [1:0] write_resp;
+        logic [1:0] read_resp;
+        logic [31:0] gain_word;
+        bit done;
+        int start_cycle;
+        int met;
+        longint accepted;
+        int delays [2] = '{3, 8};
+
+        set_watchdog(12000);
+        reset_all();
+        gain_word = 32'h1234_3B89;
+
+        // A whole GAIN write and a CTRL read taken at one bus edge, the core reset 1 to 12 core edges later.
+        // CTRL holds CONTINUOUS before the reset and 0 after it, so the read data shows which side it came from.
+        met = 0;
+        for (int delay = 1; delay <= 12; delay++) begin
+            reg_write(REG_CTRL, CTRL_CONTINUOUS);
+            fork
+                bus.write_and_read(REG_GAIN, gain_word, REG_CTRL, write_resp, data, read_resp);
+                begin
+                    do
+                        bus.sample_point();
+                    while (!(s_axil_arvalid && s_axil_arready));
+                    accepted = core_cycle + 1;
+                    core_reset_at(accepted + delay);
+                end
+            join
+            if (aw_edge != accepted || w_edge != accepted || ar_edge != accepted)
+                report_error($sformatf("write and read not taken together: aw %0d w %0d ar %0d", aw_edge, w_edge,
+                                       ar_edge));
+            if (met_by_reset(accepted, b_edge) && met_by_reset(accepted, r_edge))
+                met++;
+            check_reset_response($sformatf("GAIN write, core reset %0d edges later", delay), accepted, b_edge,
+                                 write_resp, 1'b0, 32'h0, 32'h0);
+            check_reset_response($sformatf("CTRL read, core reset %0d edges later", delay), accepted, r_edge,
+                                 read_resp, 1'b1, data, CTRL_CONTINUOUS);
+            bus.wait_cycles(4);
+            tdata_may_reset = 1'b0;
+            check_reg(REG_GAIN, GAIN_RESET, '1, $sformatf("after a GAIN write and a core reset %0d edges later",
+                                                         delay));
+            check_reg(REG_CTRL, 32'h0, '1, $sformatf("after a core reset %0d edges after a CTRL read", delay));
+        end
+        if (met == 0)
+            report_error("no core reset met the write and the read both unanswered");
+
+        // A read that waits for its bank, with a whole GAIN write held behind it when the core reset comes
+        stream_monitor_enable = 1'b1;
+        capture_tracking = 1'b1;
+        start_source(SOURCE_RANDOM);
+        foreach (delays[i]) begin
+            restart_capture_tracking();
+            reg_write(REG_CTRL, CTRL_RUN | CTRL_CONTINUOUS | CTRL_CAPTURE_START);
+            wait_for_pair(0, PAIRS_PER_BANK + 20);
+            bus.start_read(pair_address(PAIRS_PER_BANK + 200) + 16'd4, start_cycle);
+            fork
+                bus.finish_read(data, read_resp, done, 600);
+                bus.write(REG_GAIN, gain_word, 4'hF, write_resp);
+                begin
+                    do
+                        bus.sample_point();
+                    while (aw_edge < ar_edge || w_edge < ar_edge);
+                    accepted = (aw_edge > w_edge) ? aw_edge : w_edge;
+                    core_reset_at(accepted + delays[i]);
+                end
+            join
+            if (!done)
+                report_error("read waiting for its bank never answered after the core reset");
+            check_reset_response($sformatf("read waiting for its bank, core reset %0d edges after the write",
+                                           delays[i]), ar_edge, r_edge, read_resp, 1'b1, data, 32'h0);
+            check_reset_response($sformatf("GAIN write behind a waiting read, core reset %0d edges later",
+                                           delays[i]), accepted, b_edge, write_resp, 1'b0, 32'h0, 32'h0);
+            if (!met_by_reset(accepted, b_edge))
+                report_error("the GAIN write was answered before the core reset, so the case was not reached");
+            tdata_may_reset = 1'b0;
+            check_reg(REG_GAIN, GAIN_RESET, '1, "after a GAIN write held behind a read and a core reset");
+            check_reg(REG_CTRL, 32'h0, '1, "after a core reset during a capture");
+            check_reg(REG_STATUS, 32'h0, STATUS_ARMED | STATUS_CAPTURING, "after a core reset during a capture");
+        end
+    endtask
+
+    // A transfer raised around the fall of rst_n. The handshake monitor above reports any transfer taken
+    // while the core is in reset, and the response must follow the rule for transfers met by the reset.
+    task automatic test_reset_ready();
+        logic [31:0] data;
+        logic [1:0] resp;
+        logic [31:0] gain_word;
+        int latency;
+        longint accepted;
+
+        set_watchdog(6000);
+        reset_all();
+        gain_word = 32'h0000_2A5B;
+
+        // The request rises after the driving point five core cycles in, so the fall of rst_n moves from
+        // seven core edges before its first possible handshake to one edge after it.
+        for (int kind = 0; kind < 2; kind++) begin
+            for (int lead = 0; lead < 9; lead++) begin
+                bus.sample_point();
+                fork
+                    begin
+                        repeat (lead) @(negedge clk);
+                        tdata_may_reset = 1'b1;
+                        rst_n = 1'b0;
+                        repeat (8) @(negedge clk);
+                        rst_n = 1'b1;
+                    end
+                    begin
+                        repeat (4) @(negedge clk);
+                        if (kind == 0)
+                            bus.read(REG_ID, data, resp, latency);
+                        else
+                            bus.write(REG_GAIN, gain_word, 4'hF, resp);
+                    end
+                join
+                bus.wait_cycles(4);
+                tdata_may_reset = 1'b0;
+                if (kind == 0) begin
+                    check_reset_response($sformatf("ID read raised with rst_n falling %0d core cycles earlier",
+                                                   5 - lead), ar_edge, r_edge, resp, 1'b1, data, ID_VALUE);
+                end else begin
+                    accepted = (aw_edge > w_edge) ? aw_edge : w_edge;
+                    check_reset_response($sformatf("GAIN write raised with rst_n falling %0d core cycles earlier",
+                                                   5 - lead), accepted, b_edge, resp, 1'b0, 32'h0, 32'h0);
+                    reg_read(REG_GAIN, data);
+                    if (data !== ((resp === RESP_OKAY && accepted > core_release_edge) ? gain_word : GAIN_RESET))
+                        report_error($sformatf("GAIN %08h after a write answered %b, taken at edge %0d, core reset from edge %0d to %0d",
+                                               data, resp, accepted, core_reset_edge, core_release_edge));
+                end
+            end
+        end
+    endtask
+
     // Run selection
 
     // Monitors and sources back to their state at time 0, for the next test of a list
@@ -2189,6 +2416,8 @@ module fbrx_align_tb;
             "registers": test_registers();
             "shift": test_shift();
             "capture_length": test_capture_length();
+            "reset_pending": test_reset_pending();
+            "reset_ready": test_reset_ready();
             default: report_error($sformatf("unknown test '%s'", name));
         endcase
     endtask
