@@ -2205,6 +2205,74 @@ module fbrx_align_tb;
         test_length_resets();
     endtask
 
+    // Capture-memory read during a series of one-bank captures
+
+    task automatic test_one_bank_read();
+        logic [31:0] data;
+        logic [1:0] resp;
+        bit done;
+        bit matched;
+        int start_cycle;
+        longint issue;
+        longint free_cycles;
+        longint answer;
+        int pair;
+        int limit;
+
+        set_watchdog(12000);
+        reset_all();
+        stream_monitor_enable = 1'b1;
+        capture_tracking = 1'b1;
+        restart_capture_tracking();
+        start_source(SOURCE_RANDOM);
+        set_length(0);
+        length_from[0] = capture_pairs(0);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_CONTINUOUS | CTRL_CAPTURE_START);
+        repeat (300) @(posedge clk);
+
+        // access time of a bank above the length, which is never written
+        timed_read(2000, 1'b0, data, resp, free_cycles);
+
+        // Bank 0 is written in every cycle of the series, but the read may wait for at most 512 of them.
+        // The CTRL write follows once the read has had time to reach the core, so it cannot go first.
+        // Both give up shortly after the bound, because a hung slave answers neither.
+        pair = 418;
+        limit = int'(free_cycles + 512) / 2 + 32;
+        bus.timeout_cycles = limit;
+        issue_point(issue);
+        bus.start_read(pair_address(pair), start_cycle);
+        fork
+            bus.finish_read(data, resp, done, limit);
+            begin
+                logic [1:0] write_resp;
+                bus.wait_cycles(16);
+                bus.write(REG_CTRL, CTRL_RUN, 4'hF, write_resp);
+                if (write_resp !== RESP_OKAY)
+                    report_error($sformatf("CTRL write behind the read answered %b", write_resp));
+            end
+        join
+        bus.timeout_cycles = 1200;
+        answer = read_answer_cycle - issue;
+        if (!done) begin
+            report_error($sformatf("read of pair %0d during one-bank captures not answered in %0d core cycles",
+                                   pair, 2 * limit));
+            return;
+        end else begin
+            // one core cycle for the bus clock phase
+            if (answer > free_cycles + 512 + 1)
+                report_error($sformatf("read of pair %0d answered after %0d core cycles, a free bank after %0d",
+                                       pair, answer, free_cycles));
+            matched = 1'b0;
+            for (int capture = 0; capture < 4; capture++)
+                if (resp === RESP_OKAY && data === captured[capture][pair][31:0])
+                    matched = 1'b1;
+            if (!matched)
+                report_error($sformatf("read of pair %0d during one-bank captures: response %b, data %08h", pair,
+                                       resp, data));
+        end
+        check_reg(REG_CTRL, CTRL_RUN, '1, "after the write behind the read");
+    endtask
+
     // Transfers that a core reset meets
 
     // A transfer taken before the core reset takes effect and answered after that edge must end with SLVERR
@@ -2416,6 +2484,7 @@ module fbrx_align_tb;
             "registers": test_registers();
             "shift": test_shift();
             "capture_length": test_capture_length();
+            "one_bank_read": test_one_bank_read();
             "reset_pending": test_reset_pending();
             "reset_ready": test_reset_ready();
             default: report_error($sformatf("unknown test '%s'", name));
