@@ -178,7 +178,8 @@ module fbrx_align_tb;
         SOURCE_IDLE,
         SOURCE_VECTORS,
         SOURCE_RANDOM,
-        SOURCE_CONSTANT
+        SOURCE_CONSTANT,
+        SOURCE_TONES
     } source_t;
 
     source_t     source = SOURCE_IDLE;
@@ -194,6 +195,61 @@ module fbrx_align_tb;
         logic [13:0] part;
         part = 14'($urandom);
         return {{2{part[13]}}, part};
+    endfunction
+
+    // Six-tone streams. The observation is the receiver gain times the reference delayed by tone_delay
+    // samples, at a quarter of the reference scale, both computed from the tones rather than interpolated.
+
+    localparam real PI = 3.14159265358979323846;
+
+    real    tone_frequency [6];
+    real    tone_amplitude [6];
+    real    tone_phase [6];
+    real    receiver_i = 1.0;
+    real    receiver_q = 0.0;
+    real    tone_delay = 0.0;
+    longint tone_sample = 0;
+    int     tone_clipped = 0;
+
+    function automatic void tone_value(real n, output real i, output real q);
+        i = 0.0;
+        q = 0.0;
+        for (int k = 0; k < 6; k++) begin
+            real angle;
+            angle = 2.0 * PI * tone_frequency[k] * n + tone_phase[k];
+            i += tone_amplitude[k] * $cos(angle);
+            q += tone_amplitude[k] * $sin(angle);
+        end
+    endfunction
+
+    function automatic logic [15:0] tone_part(real value, int bits);
+        int limit;
+        int rounded;
+        limit = (1 << (bits - 1)) - 1;
+        rounded = round_to_int(value);
+        if (rounded > limit || rounded < -limit - 1) begin
+            tone_clipped++;
+            rounded = (rounded > 0) ? limit : -limit - 1;
+        end
+        return 16'(rounded);
+    endfunction
+
+    function automatic logic [31:0] tone_reference_word(longint n);
+        real i;
+        real q;
+        tone_value(real'(n), i, q);
+        return {tone_part(q, 16), tone_part(i, 16)};
+    endfunction
+
+    function automatic logic [31:0] tone_observation_word(longint n);
+        real i;
+        real q;
+        logic [15:0] part_i;
+        logic [15:0] part_q;
+        tone_value(real'(n) - tone_delay, i, q);
+        part_i = tone_part((receiver_i * i - receiver_q * q) / 4.0, 14);
+        part_q = tone_part((receiver_i * q + receiver_q * i) / 4.0, 14);
+        return {2'b00, part_q[13:0], 2'b00, part_i[13:0]};
     endfunction
 
     // Inputs change on the falling edge, half a period away from every sampling edge
@@ -223,6 +279,13 @@ module fbrx_align_tb;
                 s_axis_obs_tvalid <= obs_enable;
                 s_axis_ref_tdata <= ref_enable ? ref_constant : 'x;
                 s_axis_obs_tdata <= obs_enable ? obs_constant : 'x;
+            end
+            SOURCE_TONES: begin
+                s_axis_ref_tvalid <= 1'b1;
+                s_axis_obs_tvalid <= 1'b1;
+                s_axis_ref_tdata <= tone_reference_word(tone_sample);
+                s_axis_obs_tdata <= tone_observation_word(tone_sample);
+                tone_sample <= tone_sample + 1;
             end
             default: begin
                 s_axis_ref_tvalid <= 1'b0;
@@ -2448,6 +2511,245 @@ module fbrx_align_tb;
         end
     endtask
 
+    // Loops on six-tone streams
+
+    typedef enum int {
+        TONES_LOW,
+        TONES_HIGH,
+        TONES_UPPER
+    } tone_set_t;
+
+    // Equal amplitudes of 5,000 keep the reference peak under 30,000. The low pairs keep the Farrow's
+    // error under 0.2% at the top tone, the high pairs give the detector a steep slope, and the upper
+    // set has all its power above the carrier (mean 0.031 cycle per sample).
+    task automatic start_tones(tone_set_t set, real delay, real gain_i, real gain_q);
+        real low [6] = '{0.02, -0.02, 0.05, -0.05, 0.09, -0.09};
+        real high [6] = '{0.06, -0.06, 0.10, -0.10, 0.14, -0.14};
+        real upper [6] = '{0.011, 0.019, 0.027, 0.035, 0.043, 0.051};
+        real phases [6] = '{0.3, 1.9, 4.1, 2.6, 5.3, 0.9};
+        for (int k = 0; k < 6; k++) begin
+            tone_frequency[k] = (set == TONES_LOW) ? low[k] : (set == TONES_HIGH) ? high[k] : upper[k];
+            tone_amplitude[k] = 5000.0;
+            tone_phase[k] = phases[k];
+        end
+        tone_delay = delay;
+        receiver_i = gain_i;
+        receiver_q = gain_q;
+        tone_sample = 0;
+        tone_clipped = 0;
+        start_source(SOURCE_TONES);
+    endtask
+
+    function automatic void check_tones_unclipped(string what);
+        if (tone_clipped != 0)
+            report_error($sformatf("%s: %0d stream parts clipped", what, tone_clipped));
+    endfunction
+
+    // Loop delay of D + 1 + mu / 1024 samples, which the Farrow applies exactly. The delay word sits half a
+    // mu step above L - 1, so W can move 8 LSBs either way before mu changes.
+    function automatic real grid_delay(int d, int mu);
+        return real'(d) + 1.0 + real'(mu) / 1024.0;
+    endfunction
+
+    function automatic logic [23:0] grid_word(int d, int mu);
+        return 24'((d << 14) + (mu << 4) + 8);
+    endfunction
+
+    // Largest distance of W from a word over the given cycles, read every 256 core cycles
+    task automatic track_delay(logic [23:0] target, int cycles, output real worst, output logic [23:0] last);
+        logic [31:0] data;
+        real distance;
+        worst = 0.0;
+        last = target;
+        for (int elapsed = 0; elapsed < cycles; elapsed += 256) begin
+            repeat (256) @(posedge clk);
+            reg_read(REG_DELAY, data);
+            last = data[23:0];
+            distance = delay_samples(last) - delay_samples(target);
+            if (distance < 0.0)
+                distance = -distance;
+            if (distance > worst)
+                worst = distance;
+        end
+    endtask
+
+    // Receiver gain 1.05 at 35 degrees, the largest that keeps the observation peak under 8,191
+    localparam real RX_MAGNITUDE = 1.05;
+    localparam real RX_DEGREES = 35.0;
+
+    function automatic real rx_i();
+        return RX_MAGNITUDE * $cos(RX_DEGREES * PI / 180.0);
+    endfunction
+
+    function automatic real rx_q();
+        return RX_MAGNITUDE * $sin(RX_DEGREES * PI / 180.0);
+    endfunction
+
+    // Inverse of a complex number as a Q2.14 word
+    function automatic logic [31:0] inverse_word(real re, real im);
+        real power;
+        power = re * re + im * im;
+        return q14_word(re / power, -im / power);
+    endfunction
+
+    // Delay loop alone at its reset gains, on an exactly matching observation
+    task automatic test_delay_hold();
+        logic [23:0] start_word;
+        logic [23:0] last;
+        real worst;
+
+        set_watchdog(12000);
+        reset_all();
+        start_tones(TONES_LOW, grid_delay(438, 341), rx_i(), rx_q());
+        start_word = grid_word(438, 341);
+        reg_write(REG_GAIN, inverse_word(rx_i(), rx_q()));
+        reg_write(REG_DELAY, 32'(start_word));
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_DELAY_ADAPT | CTRL_CONTINUOUS | CTRL_CAPTURE_START);
+
+        // Four LSBs leave room for the proportional path's jitter of one LSB and for rounding.
+        // An increment floored at KI 12 loses half an acc LSB per update, one W LSB in 512 cycles.
+        track_delay(start_word, 6144, worst, last);
+        if (worst * 16384.0 > 4.0)
+            report_error($sformatf("delay loop at its reset gains moved W from %0.5f to %0.5f, %0.1f LSBs at most",
+                                   delay_samples(start_word), delay_samples(last), worst * 16384.0));
+        check_tones_unclipped("delay hold");
+    endtask
+
+    // Delay loop alone with phase left on the gain output
+    task automatic test_detector_phase();
+        logic [23:0] start_word;
+        logic [23:0] last;
+        real worst;
+        real angle;
+        real turn_i;
+        real turn_q;
+
+        set_watchdog(20000);
+
+        // A: observation 0.9 at 124 degrees, gain and taps at reset
+        reset_all();
+        angle = 124.0 * PI / 180.0;
+        start_tones(TONES_HIGH, grid_delay(690, 91), 0.9 * $cos(angle), 0.9 * $sin(angle));
+        start_word = grid_word(690, 91);
+
+        // W starts 0.0125 sample (205 LSBs) above L - 1. A loop whose detector has turned over runs off
+        // from there within a few thousand cycles, where from L - 1 itself it would take far longer.
+        reg_write(REG_DELAY, 32'(start_word) + 205);
+        reg_write(REG_LOOP_GAINS, 32'h0000_CA30);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_DELAY_ADAPT);
+
+        // A loop that pulls W back never strays further than its start. 0.03 sample leaves room for any
+        // detector gain and for the jitter of KP 0.
+        track_delay(start_word, 4096, worst, last);
+        if (worst > 0.03)
+            report_error($sformatf("delay loop with 124 degrees on the gain output moved W from %0.4f to %0.4f",
+                                   delay_samples(start_word), delay_samples(last)));
+        check_tones_unclipped("124 degrees on the gain output");
+
+        // B: tones above the carrier, GAIN turned by -26 degrees and tap 0 by +26, so the pairs match
+        reset_all();
+        angle = -26.0 * PI / 180.0;
+        turn_i = $cos(angle);
+        turn_q = $sin(angle);
+        start_tones(TONES_UPPER, grid_delay(883, 743), rx_i(), rx_q());
+        start_word = grid_word(883, 743);
+        reg_write(REG_GAIN, q14_word((turn_i * rx_i() + turn_q * rx_q()) / (RX_MAGNITUDE * RX_MAGNITUDE),
+                                     (turn_q * rx_i() - turn_i * rx_q()) / (RX_MAGNITUDE * RX_MAGNITUDE)));
+        reg_write(eq_coef_address(CENTRE_TAP), q14_word(turn_i, -turn_q));
+        reg_write(REG_DELAY, 32'(start_word));
+        reg_write(REG_LOOP_GAINS, 32'h0000_CA20);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_DELAY_ADAPT);
+
+        track_delay(start_word, 3072, worst, last);
+        if (worst > 0.03)
+            report_error($sformatf("delay loop with -26 degrees on the gain output and tones above the carrier moved W from %0.4f to %0.4f",
+                                   delay_samples(start_word), delay_samples(last)));
+        check_tones_unclipped("tones above the carrier");
+    endtask
+
+    // Complex distance of a Q2.14 word from a value, relative to the value
+    function automatic real relative_error(logic [31:0] word, real re, real im);
+        real di;
+        real dq;
+        di = q14_value(word[15:0]) - re;
+        dq = q14_value(word[31:16]) - im;
+        return $sqrt((di * di + dq * dq) / (re * re + im * im));
+    endfunction
+
+    // Gain loop alone with the centre tap turned by -113 degrees
+    task automatic test_gain_turned_tap();
+        logic [31:0] tap;
+        logic [31:0] gain;
+        real tap_i;
+        real tap_q;
+        real product_i;
+        real product_q;
+        real power;
+        real optimum_i;
+        real optimum_q;
+
+        set_watchdog(12000);
+        reset_all();
+        start_tones(TONES_LOW, grid_delay(100, 205), rx_i(), rx_q());
+        tap = 32'hC516_E6FE;
+        reg_write(eq_coef_address(CENTRE_TAP), tap);
+        reg_write(REG_DELAY, 32'(grid_word(100, 205)));
+        reg_write(REG_LOOP_GAINS, 32'h0000_C6C8);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_GAIN_ADAPT | CTRL_CONTINUOUS | CTRL_CAPTURE_START);
+
+        // optimum 1 / (c_mc * receiver gain), 0.95 at 78 degrees
+        tap_i = q14_value(tap[15:0]);
+        tap_q = q14_value(tap[31:16]);
+        product_i = tap_i * rx_i() - tap_q * rx_q();
+        product_q = tap_i * rx_q() + tap_q * rx_i();
+        power = product_i * product_i + product_q * product_q;
+        optimum_i = product_i / power;
+        optimum_q = -product_q / power;
+
+        // 1% is well above the misadjustment of a noiseless match and the Farrow's error at the top tone.
+        // At GAIN_STEP 6 the error falls by e in about 1,250 cycles, 5 time constants in the run.
+        repeat (7000) @(posedge clk);
+        reg_read(REG_GAIN, gain);
+        if (relative_error(gain, optimum_i, optimum_q) > 0.01)
+            report_error($sformatf("GAIN %08h with tap 0 at %08h, expected %08h within 1%%", gain, tap,
+                                   q14_word(optimum_i, optimum_q)));
+        check_tones_unclipped("turned centre tap");
+    endtask
+
+    // Gain and taps adapting together: the centre tap keeps its written value and GAIN takes the
+    // observation's gain and phase
+    task automatic test_centre_tap_hold();
+        logic [31:0] gain;
+        logic [31:0] data;
+        real inverse_i;
+        real inverse_q;
+
+        set_watchdog(12000);
+        reset_all();
+        start_tones(TONES_LOW, grid_delay(100, 205), rx_i(), rx_q());
+        reg_write(eq_coef_address(CENTRE_TAP), 32'h0000_4000);
+        reg_write(REG_DELAY, 32'(grid_word(100, 205)));
+        reg_write(REG_LOOP_GAINS, 32'h0000_C6C8);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_GAIN_ADAPT | CTRL_EQ_ADAPT);
+        inverse_i = rx_i() / (RX_MAGNITUDE * RX_MAGNITUDE);
+        inverse_q = -rx_q() / (RX_MAGNITUDE * RX_MAGNITUDE);
+
+        repeat (3000) @(posedge clk);
+        check_reg(eq_coef_address(CENTRE_TAP), 32'h0000_4000, '1, "centre tap while EQ_ADAPT is set");
+
+        // tolerances as for the turned tap; tap 1 has nothing to correct and stays within 1%
+        repeat (3000) @(posedge clk);
+        check_reg(eq_coef_address(CENTRE_TAP), 32'h0000_4000, '1, "centre tap while EQ_ADAPT is set");
+        reg_read(REG_GAIN, gain);
+        if (relative_error(gain, inverse_i, inverse_q) > 0.01)
+            report_error($sformatf("GAIN %08h with the centre tap at 1.0, expected %08h within 1%%", gain,
+                                   q14_word(inverse_i, inverse_q)));
+        reg_read(eq_coef_address(1), data);
+        if (!near(data[15:0], 16'h0, 164) || !near(data[31:16], 16'h0, 164))
+            report_error($sformatf("tap 1 at %08h on a matched observation", data));
+        check_tones_unclipped("centre tap hold");
+    endtask
+
     // Run selection
 
     // Monitors and sources back to their state at time 0, for the next test of a list
@@ -2487,6 +2789,10 @@ module fbrx_align_tb;
             "one_bank_read": test_one_bank_read();
             "reset_pending": test_reset_pending();
             "reset_ready": test_reset_ready();
+            "delay_hold": test_delay_hold();
+            "detector_phase": test_detector_phase();
+            "gain_turned_tap": test_gain_turned_tap();
+            "centre_tap_hold": test_centre_tap_hold();
             default: report_error($sformatf("unknown test '%s'", name));
         endcase
     endtask

@@ -114,6 +114,28 @@ package fbrx_tb_pkg;
         return result;
     endfunction
 
+    // Complex Q2.14 word, rounded to nearest
+    function automatic logic [15:0] q14_part(real value);
+        return 16'(round_to_int(value * 16384.0));
+    endfunction
+
+    function automatic logic [31:0] q14_word(real re, real im);
+        return {q14_part(im), q14_part(re)};
+    endfunction
+
+    function automatic real q14_value(logic [15:0] part);
+        return real'($signed(part)) / 16384.0;
+    endfunction
+
+    function automatic int round_to_int(real value);
+        return (value >= 0.0) ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+    endfunction
+
+    // Delay word in samples
+    function automatic real delay_samples(logic [23:0] w);
+        return real'(w) / 16384.0;
+    endfunction
+
     function automatic logic [31:0] delay_applied_word(split_t split);
         return {2'b0, split.mu, 2'b0, split.s, 6'b0, split.d};
     endfunction
