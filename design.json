@@ -57,14 +57,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
-      "+test=delay_ramp",
-      "+test=delay_min",
-      "+test=delay_max",
-      "+test=core_reset",
+      "+test=gaps,delay_hold",
+      "+test=delay_ramp,detector_phase",
+      "+test=delay_min,gain_turned_tap",
+      "+test=delay_max,centre_tap_hold",
+      "+test=core_reset,reset_pending,reset_ready",
       "+test=bus_reset",
       "+test=readback",
-      "+test=busy_bank",
+      "+test=busy_bank,one_bank_read",
       "+test=registers",
       "+test=shift",
       "+test=capture_length"
