@@ -2273,6 +2273,7 @@ module fbrx_align_tb;
     task automatic test_one_bank_read();
         logic [31:0] data;
         logic [1:0] resp;
+        logic [1:0] write_resp;
         bit done;
         bit matched;
         int start_cycle;
@@ -2307,11 +2308,8 @@ module fbrx_align_tb;
         fork
             bus.finish_read(data, resp, done, limit);
             begin
-                logic [1:0] write_resp;
                 bus.wait_cycles(16);
                 bus.write(REG_CTRL, CTRL_RUN, 4'hF, write_resp);
-                if (write_resp !== RESP_OKAY)
-                    report_error($sformatf("CTRL write behind the read answered %b", write_resp));
             end
         join
         bus.timeout_cycles = 1200;
@@ -2321,6 +2319,8 @@ module fbrx_align_tb;
                                    pair, 2 * limit));
             return;
         end else begin
+            if (write_resp !== RESP_OKAY)
+                report_error($sformatf("CTRL write behind the read answered %b", write_resp));
             // one core cycle for the bus clock phase
             if (answer > free_cycles + 512 + 1)
                 report_error($sformatf("read of pair %0d answered after %0d core cycles, a free bank after %0d",
