@@ -2729,7 +2729,9 @@ module fbrx_align_tb;
         start_tones(TONES_LOW, grid_delay(100, 205), rx_i(), rx_q());
         reg_write(eq_coef_address(CENTRE_TAP), 32'h0000_4000);
         reg_write(REG_DELAY, 32'(grid_word(100, 205)));
-        reg_write(REG_LOOP_GAINS, 32'h0000_C6C8);
+        // EQ_STEP 15 keeps tap 1 small while GAIN settles. Low tones make tap 1 and GAIN nearly
+        // interchangeable, so any share that tap 1 takes early on leaves GAIN off for a long time.
+        reg_write(REG_LOOP_GAINS, 32'h0000_F6C8);
         reg_write(REG_CTRL, CTRL_RUN | CTRL_GAIN_ADAPT | CTRL_EQ_ADAPT);
         inverse_i = rx_i() / (RX_MAGNITUDE * RX_MAGNITUDE);
         inverse_q = -rx_q() / (RX_MAGNITUDE * RX_MAGNITUDE);
