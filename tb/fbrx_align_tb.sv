@@ -2364,7 +2364,8 @@ module fbrx_align_tb;
     endfunction
 
     // Drop rst_n so that the core reset takes effect at the given core edge, and raise it two core periods
-    // later. The synchronizer puts that edge two edges after the fall.
+    // later. The synchronizer puts that edge two edges after the fall. We return once the release has
+    // taken effect, so that its edge is known to the checks.
     task automatic core_reset_at(longint reset_edge);
         while (core_cycle < reset_edge - 2)
             @(negedge clk);
@@ -2374,6 +2375,7 @@ module fbrx_align_tb;
         rst_n = 1'b0;
         repeat (2) @(negedge clk);
         rst_n = 1'b1;
+        repeat (3) @(negedge clk);
     endtask
 
     task automatic test_reset_pending();
@@ -2391,10 +2393,10 @@ module fbrx_align_tb;
         reset_all();
         gain_word = 32'h1234_3B89;
 
-        // A whole GAIN write and a CTRL read taken at one bus edge, the core reset 1 to 12 core edges later.
+        // A whole GAIN write and a CTRL read taken at one bus edge, the core reset 1 to 16 core edges later.
         // CTRL holds CONTINUOUS before the reset and 0 after it, so the read data shows which side it came from.
         met = 0;
-        for (int delay = 1; delay <= 12; delay++) begin
+        for (int delay = 1; delay <= 16; delay++) begin
             reg_write(REG_CTRL, CTRL_CONTINUOUS);
             fork
                 bus.write_and_read(REG_GAIN, gain_word, REG_CTRL, write_resp, data, read_resp);
