@@ -21,7 +21,7 @@ module fbrx_align_tb;
         real low_ns;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "";
-        if (test_name == "shift")
+        if (test_name == "shift" || test_name.substr(0, 5) == "shift,")
             period_ns = 20.0;
         else if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 8.695;
@@ -2575,7 +2575,7 @@ module fbrx_align_tb;
         end
     endtask
 
-    // Receiver gain 1.05 at 35 degrees, the largest that keeps the observation peak under 8,191
+    // Receiver gain 1.05 at 35 degrees, which keeps the observation peak under 8,191 (7,875 at most)
     localparam real RX_MAGNITUDE = 1.05;
     localparam real RX_DEGREES = 35.0;
 
@@ -2741,7 +2741,7 @@ module fbrx_align_tb;
         repeat (3000) @(posedge clk);
         check_reg(eq_coef_address(CENTRE_TAP), 32'h0000_4000, '1, "centre tap while EQ_ADAPT is set");
 
-        // tolerances as for the turned tap; tap 1 has nothing to correct and stays within 1%
+        // GAIN within 1% as for the turned tap. Tap 1 has nothing to correct and stays within 1% (164 LSBs).
         repeat (3000) @(posedge clk);
         check_reg(eq_coef_address(CENTRE_TAP), 32'h0000_4000, '1, "centre tap while EQ_ADAPT is set");
         reg_read(REG_GAIN, gain);
