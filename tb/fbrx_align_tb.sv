@@ -21,7 +21,7 @@ module fbrx_align_tb;
         real low_ns;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "";
-        if (test_name == "shift")
+        if (test_name == "shift" || test_name.substr(0, 5) == "shift,")
             period_ns = 20.0;
         else if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 8.695;
@@ -178,7 +178,8 @@ module fbrx_align_tb;
         SOURCE_IDLE,
         SOURCE_VECTORS,
         SOURCE_RANDOM,
-        SOURCE_CONSTANT
+        SOURCE_CONSTANT,
+        SOURCE_TONES
     } source_t;
 
     source_t     source = SOURCE_IDLE;
@@ -194,6 +195,61 @@ module fbrx_align_tb;
         logic [13:0] part;
         part = 14'($urandom);
         return {{2{part[13]}}, part};
+    endfunction
+
+    // Six-tone streams. The observation is the receiver gain times the reference delayed by tone_delay
+    // samples, at a quarter of the reference scale, both computed from the tones rather than interpolated.
+
+    localparam real PI = 3.14159265358979323846;
+
+    real    tone_frequency [6];
+    real    tone_amplitude [6];
+    real    tone_phase [6];
+    real    receiver_i = 1.0;
+    real    receiver_q = 0.0;
+    real    tone_delay = 0.0;
+    longint tone_sample = 0;
+    int     tone_clipped = 0;
+
+    function automatic void tone_value(real n, output real i, output real q);
+        i = 0.0;
+        q = 0.0;
+        for (int k = 0; k < 6; k++) begin
+            real angle;
+            angle = 2.0 * PI * tone_frequency[k] * n + tone_phase[k];
+            i += tone_amplitude[k] * $cos(angle);
+            q += tone_amplitude[k] * $sin(angle);
+        end
+    endfunction
+
+    function automatic logic [15:0] tone_part(real value, int bits);
+        int limit;
+        int rounded;
+        limit = (1 << (bits - 1)) - 1;
+        rounded = round_to_int(value);
+        if (rounded > limit || rounded < -limit - 1) begin
+            tone_clipped++;
+            rounded = (rounded > 0) ? limit : -limit - 1;
+        end
+        return 16'(rounded);
+    endfunction
+
+    function automatic logic [31:0] tone_reference_word(longint n);
+        real i;
+        real q;
+        tone_value(real'(n), i, q);
+        return {tone_part(q, 16), tone_part(i, 16)};
+    endfunction
+
+    function automatic logic [31:0] tone_observation_word(longint n);
+        real i;
+        real q;
+        logic [15:0] part_i;
+        logic [15:0] part_q;
+        tone_value(real'(n) - tone_delay, i, q);
+        part_i = tone_part((receiver_i * i - receiver_q * q) / 4.0, 14);
+        part_q = tone_part((receiver_i * q + receiver_q * i) / 4.0, 14);
+        return {2'b00, part_q[13:0], 2'b00, part_i[13:0]};
     endfunction
 
     // Inputs change on the falling edge, half a period away from every sampling edge
@@ -223,6 +279,13 @@ module fbrx_align_tb;
                 s_axis_obs_tvalid <= obs_enable;
                 s_axis_ref_tdata <= ref_enable ? ref_constant : 'x;
                 s_axis_obs_tdata <= obs_enable ? obs_constant : 'x;
+            end
+            SOURCE_TONES: begin
+                s_axis_ref_tvalid <= 1'b1;
+                s_axis_obs_tvalid <= 1'b1;
+                s_axis_ref_tdata <= tone_reference_word(tone_sample);
+                s_axis_obs_tdata <= tone_observation_word(tone_sample);
+                tone_sample <= tone_sample + 1;
             end
             default: begin
                 s_axis_ref_tvalid <= 1'b0;
@@ -368,6 +431,58 @@ module fbrx_align_tb;
                                        s_axil_awready, s_axil_wready, s_axil_arready));
             if (m_axis_pair_tvalid !== 1'b0)
                 report_error("m_axis_pair_tvalid high while the core is in reset");
+        end
+    end
+
+    // Handshakes against the core reset
+
+    // The core reset synchronizer as specified: two flops on clk, so the reset takes effect at the second
+    // core edge after rst_n falls and ends at the second after it rises.
+    logic   core_sync_first = 1'b0;
+    logic   core_sync_second = 1'b0;
+    longint core_reset_edge = -1;
+    longint core_release_edge = -1;
+
+    always @(posedge clk) begin
+        if (core_sync_second === 1'b1 && core_sync_first !== 1'b1)
+            core_reset_edge <= core_cycle;
+        if (core_sync_second !== 1'b1 && core_sync_first === 1'b1)
+            core_release_edge <= core_cycle;
+        core_sync_second <= core_sync_first;
+        core_sync_first <= rst_n;
+    end
+
+    // Core edges of the last handshake on each channel, and of the bus edge that raised each response
+    longint aw_edge = -1;
+    longint w_edge = -1;
+    longint ar_edge = -1;
+    longint b_edge = -1;
+    longint r_edge = -1;
+    logic   b_seen = 1'b0;
+    logic   r_seen = 1'b0;
+
+    // Sampled just before a bus edge. No channel may be taken at an edge at which the core reset takes
+    // effect, inside the reset, or at the edge that ends it, because the bus side cannot have seen the
+    // release by then.
+    always @(negedge clk) begin
+        if (s_axil_aclk === 1'b0) begin
+            longint next_edge;
+            next_edge = core_cycle + 1;
+            if (bus.monitor_enable && s_axil_aresetn === 1'b1 &&
+                (core_sync_first !== 1'b1 || core_sync_second !== 1'b1) &&
+                ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1) ||
+                 (s_axil_arvalid && s_axil_arready === 1'b1)))
+                report_error($sformatf("transfer taken at core edge %0d while the core is in reset (aw %b w %b ar %b, reset from edge %0d)",
+                                       next_edge, s_axil_awvalid && s_axil_awready,
+                                       s_axil_wvalid && s_axil_wready, s_axil_arvalid && s_axil_arready,
+                                       (core_sync_second === 1'b1) ? next_edge : core_reset_edge));
+            if (s_axil_awvalid && s_axil_awready === 1'b1) aw_edge = next_edge;
+            if (s_axil_wvalid && s_axil_wready === 1'b1) w_edge = next_edge;
+            if (s_axil_arvalid && s_axil_arready === 1'b1) ar_edge = next_edge;
+            if (s_axil_bvalid === 1'b1 && !b_seen) b_edge = next_edge - 2;
+            if (s_axil_rvalid === 1'b1 && !r_seen) r_edge = next_edge - 2;
+            b_seen = (s_axil_bvalid === 1'b1) && !s_axil_bready;
+            r_seen = (s_axil_rvalid === 1'b1) && !s_axil_rready;
         end
     end
 
@@ -2164,12 +2279,521 @@ module fbrx_align_tb;
         test_length_resets();
     endtask
 
+    // Capture-memory read during a series of one-bank captures
+
+    task automatic test_one_bank_read();
+        logic [31:0] data;
+        logic [1:0] resp;
+        logic [1:0] write_resp;
+        bit done;
+        bit matched;
+        int start_cycle;
+        longint issue;
+        longint free_cycles;
+        longint answer;
+        int pair;
+        int limit;
+
+        set_watchdog(12000);
+        reset_all();
+        stream_monitor_enable = 1'b1;
+        capture_tracking = 1'b1;
+        restart_capture_tracking();
+        start_source(SOURCE_RANDOM);
+        set_length(0);
+        length_from[0] = capture_pairs(0);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_CONTINUOUS | CTRL_CAPTURE_START);
+        repeat (300) @(posedge clk);
+
+        // access time of a bank above the length, which is never written
+        timed_read(2000, 1'b0, data, resp, free_cycles);
+
+        // Bank 0 is written in every cycle of the series, but the read may wait for at most 512 of them.
+        // The CTRL write follows once the read has had time to reach the core, so it cannot go first.
+        // Both give up shortly after the bound, because a hung slave answers neither.
+        pair = 418;
+        limit = int'(free_cycles + 512) / 2 + 32;
+        bus.timeout_cycles = limit;
+        issue_point(issue);
+        bus.start_read(pair_address(pair), start_cycle);
+        fork
+            bus.finish_read(data, resp, done, limit);
+            begin
+                bus.wait_cycles(16);
+                bus.write(REG_CTRL, CTRL_RUN, 4'hF, write_resp);
+            end
+        join
+        bus.timeout_cycles = 1200;
+        answer = read_answer_cycle - issue;
+        if (!done) begin
+            report_error($sformatf("read of pair %0d during one-bank captures not answered in %0d core cycles",
+                                   pair, 2 * limit));
+            return;
+        end else begin
+            if (write_resp !== RESP_OKAY)
+                report_error($sformatf("CTRL write behind the read answered %b", write_resp));
+            // one core cycle for the bus clock phase
+            if (answer > free_cycles + 512 + 1)
+                report_error($sformatf("read of pair %0d answered after %0d core cycles, a free bank after %0d",
+                                       pair, answer, free_cycles));
+            matched = 1'b0;
+            for (int capture = 0; capture < 4; capture++)
+                if (resp === RESP_OKAY && data === captured[capture][pair][31:0])
+                    matched = 1'b1;
+            if (!matched)
+                report_error($sformatf("read of pair %0d during one-bank captures: response %b, data %08h", pair,
+                                       resp, data));
+        end
+        check_reg(REG_CTRL, CTRL_RUN, '1, "after the write behind the read");
+    endtask
+
+    // Transfers that a core reset meets
+
+    // A transfer taken before the core reset takes effect and answered after that edge must end with SLVERR
+    // and read data 0. One answered at or before that edge was served as usual.
+    function automatic bit met_by_reset(longint accepted, longint answered);
+        return accepted < core_reset_edge && answered > core_reset_edge;
+    endfunction
+
+    function automatic void check_reset_response(string what, longint accepted, longint answered,
+                                                 logic [1:0] resp, bit is_read, logic [31:0] data,
+                                                 logic [31:0] served_data);
+        string timing;
+        timing = $sformatf("taken at edge %0d, core reset from edge %0d to %0d, answered at edge %0d", accepted,
+                           core_reset_edge, core_release_edge, answered);
+        if (met_by_reset(accepted, answered)) begin
+            if (resp !== RESP_SLVERR || (is_read && data !== 32'h0))
+                report_error(is_read ? $sformatf("%s %s with %b and %08h, expected SLVERR and 0", what, timing, resp,
+                                                 data)
+                                     : $sformatf("%s %s with %b, expected SLVERR", what, timing, resp));
+        end else if (accepted > core_release_edge || answered <= core_reset_edge) begin
+            if (resp !== RESP_OKAY || (is_read && data !== served_data))
+                report_error(is_read ? $sformatf("%s %s with %b and %08h, expected OKAY and %08h", what, timing,
+                                                 resp, data, served_data)
+                                     : $sformatf("%s %s with %b, expected OKAY", what, timing, resp));
+        end
+    endfunction
+
+    // Drop rst_n so that the core reset takes effect at the given core edge, and raise it two core periods
+    // later. The synchronizer puts that edge two edges after the fall. We return once the release has
+    // taken effect, so that its edge is known to the checks.
+    task automatic core_reset_at(longint reset_edge);
+        while (core_cycle < reset_edge - 2)
+            @(negedge clk);
+        if (core_cycle != reset_edge - 2)
+            report_error($sformatf("core reset meant for edge %0d placed too late", reset_edge));
+        tdata_may_reset = 1'b1;
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+    endtask
+
+    task automatic test_reset_pending();
+        logic [31:0] data;
+        logic [1:0] write_resp;
+        logic [1:0] read_resp;
+        logic [31:0] gain_word;
+        bit done;
+        int start_cycle;
+        int met;
+        longint accepted;
+        int delays [2] = '{3, 8};
+
+        set_watchdog(12000);
+        reset_all();
+        gain_word = 32'h1234_3B89;
+
+        // A whole GAIN write and a CTRL read taken at one bus edge, the core reset 1 to 16 core edges later.
+        // CTRL holds CONTINUOUS before the reset and 0 after it, so the read data shows which side it came from.
+        met = 0;
+        for (int delay = 1; delay <= 16; delay++) begin
+            reg_write(REG_CTRL, CTRL_CONTINUOUS);
+            fork
+                bus.write_and_read(REG_GAIN, gain_word, REG_CTRL, write_resp, data, read_resp);
+                begin
+                    do
+                        bus.sample_point();
+                    while (!(s_axil_arvalid && s_axil_arready));
+                    accepted = core_cycle + 1;
+                    core_reset_at(accepted + delay);
+                end
+            join
+            if (aw_edge != accepted || w_edge != accepted || ar_edge != accepted)
+                report_error($sformatf("write and read not taken together: aw %0d w %0d ar %0d", aw_edge, w_edge,
+                                       ar_edge));
+            if (met_by_reset(accepted, b_edge) && met_by_reset(accepted, r_edge))
+                met++;
+            check_reset_response($sformatf("GAIN write, core reset %0d edges later", delay), accepted, b_edge,
+                                 write_resp, 1'b0, 32'h0, 32'h0);
+            check_reset_response($sformatf("CTRL read, core reset %0d edges later", delay), accepted, r_edge,
+                                 read_resp, 1'b1, data, CTRL_CONTINUOUS);
+            bus.wait_cycles(4);
+            tdata_may_reset = 1'b0;
+            check_reg(REG_GAIN, GAIN_RESET, '1, $sformatf("after a GAIN write and a core reset %0d edges later",
+                                                         delay));
+            check_reg(REG_CTRL, 32'h0, '1, $sformatf("after a core reset %0d edges after a CTRL read", delay));
+        end
+        if (met == 0)
+            report_error("no core reset met the write and the read both unanswered");
+
+        // A read that waits for its bank, with a whole GAIN write held behind it when the core reset comes
+        stream_monitor_enable = 1'b1;
+        capture_tracking = 1'b1;
+        start_source(SOURCE_RANDOM);
+        foreach (delays[i]) begin
+            restart_capture_tracking();
+            reg_write(REG_CTRL, CTRL_RUN | CTRL_CONTINUOUS | CTRL_CAPTURE_START);
+            wait_for_pair(0, PAIRS_PER_BANK + 20);
+            bus.start_read(pair_address(PAIRS_PER_BANK + 200) + 16'd4, start_cycle);
+            fork
+                bus.finish_read(data, read_resp, done, 600);
+                bus.write(REG_GAIN, gain_word, 4'hF, write_resp);
+                begin
+                    do
+                        bus.sample_point();
+                    while (aw_edge < ar_edge || w_edge < ar_edge);
+                    accepted = (aw_edge > w_edge) ? aw_edge : w_edge;
+                    core_reset_at(accepted + delays[i]);
+                end
+            join
+            if (!done)
+                report_error("read waiting for its bank never answered after the core reset");
+            check_reset_response($sformatf("read waiting for its bank, core reset %0d edges after the write",
+                                           delays[i]), ar_edge, r_edge, read_resp, 1'b1, data, 32'h0);
+            check_reset_response($sformatf("GAIN write behind a waiting read, core reset %0d edges later",
+                                           delays[i]), accepted, b_edge, write_resp, 1'b0, 32'h0, 32'h0);
+            if (!met_by_reset(accepted, b_edge))
+                report_error("the GAIN write was answered before the core reset, so the case was not reached");
+            tdata_may_reset = 1'b0;
+            check_reg(REG_GAIN, GAIN_RESET, '1, "after a GAIN write held behind a read and a core reset");
+            check_reg(REG_CTRL, 32'h0, '1, "after a core reset during a capture");
+            check_reg(REG_STATUS, 32'h0, STATUS_ARMED | STATUS_CAPTURING, "after a core reset during a capture");
+        end
+    endtask
+
+    // A transfer raised around the fall of rst_n. The handshake monitor above reports any transfer taken
+    // while the core is in reset, and the response must follow the rule for transfers met by the reset.
+    task automatic test_reset_ready();
+        logic [31:0] data;
+        logic [1:0] resp;
+        logic [31:0] gain_word;
+        int latency;
+        longint accepted;
+
+        set_watchdog(6000);
+        reset_all();
+        gain_word = 32'h0000_2A5B;
+
+        // The request rises after the driving point five core cycles in, so the fall of rst_n moves from
+        // seven core edges before its first possible handshake to one edge after it.
+        for (int kind = 0; kind < 2; kind++) begin
+            for (int lead = 0; lead < 9; lead++) begin
+                bus.sample_point();
+                fork
+                    begin
+                        repeat (lead) @(negedge clk);
+                        tdata_may_reset = 1'b1;
+                        rst_n = 1'b0;
+                        repeat (8) @(negedge clk);
+                        rst_n = 1'b1;
+                    end
+                    begin
+                        repeat (4) @(negedge clk);
+                        if (kind == 0)
+                            bus.read(REG_ID, data, resp, latency);
+                        else
+                            bus.write(REG_GAIN, gain_word, 4'hF, resp);
+                    end
+                join
+                bus.wait_cycles(4);
+                tdata_may_reset = 1'b0;
+                if (kind == 0) begin
+                    check_reset_response($sformatf("ID read raised with rst_n falling %0d core cycles earlier",
+                                                   5 - lead), ar_edge, r_edge, resp, 1'b1, data, ID_VALUE);
+                end else begin
+                    accepted = (aw_edge > w_edge) ? aw_edge : w_edge;
+                    check_reset_response($sformatf("GAIN write raised with rst_n falling %0d core cycles earlier",
+                                                   5 - lead), accepted, b_edge, resp, 1'b0, 32'h0, 32'h0);
+                    reg_read(REG_GAIN, data);
+                    if (data !== ((resp === RESP_OKAY && accepted > core_release_edge) ? gain_word : GAIN_RESET))
+                        report_error($sformatf("GAIN %08h after a write answered %b, taken at edge %0d, core reset from edge %0d to %0d",
+                                               data, resp, accepted, core_reset_edge, core_release_edge));
+                end
+            end
+        end
+    endtask
+
+    // Loops on six-tone streams
+
+    typedef enum int {
+        TONES_LOW,
+        TONES_HIGH,
+        TONES_UPPER
+    } tone_set_t;
+
+    // Equal amplitudes of 5,000 keep the reference peak under 30,000. The low pairs keep the Farrow's
+    // error under 0.2% at the top tone, the high pairs give the detector a steep slope, and the upper
+    // set has all its power above the carrier (mean 0.031 cycle per sample).
+    task automatic start_tones(tone_set_t set, real delay, real gain_i, real gain_q);
+        real low [6] = '{0.02, -0.02, 0.05, -0.05, 0.09, -0.09};
+        real high [6] = '{0.06, -0.06, 0.10, -0.10, 0.14, -0.14};
+        real upper [6] = '{0.011, 0.019, 0.027, 0.035, 0.043, 0.051};
+        real phases [6] = '{0.3, 1.9, 4.1, 2.6, 5.3, 0.9};
+        for (int k = 0; k < 6; k++) begin
+            tone_frequency[k] = (set == TONES_LOW) ? low[k] : (set == TONES_HIGH) ? high[k] : upper[k];
+            tone_amplitude[k] = 5000.0;
+            tone_phase[k] = phases[k];
+        end
+        tone_delay = delay;
+        receiver_i = gain_i;
+        receiver_q = gain_q;
+        tone_sample = 0;
+        tone_clipped = 0;
+        start_source(SOURCE_TONES);
+    endtask
+
+    function automatic void check_tones_unclipped(string what);
+        if (tone_clipped != 0)
+            report_error($sformatf("%s: %0d stream parts clipped", what, tone_clipped));
+    endfunction
+
+    // Loop delay of D + 1 + mu / 1024 samples, which the Farrow applies exactly. The delay word sits half a
+    // mu step above L - 1, so W can move 8 LSBs either way before mu changes.
+    function automatic real grid_delay(int d, int mu);
+        return real'(d) + 1.0 + real'(mu) / 1024.0;
+    endfunction
+
+    function automatic logic [23:0] grid_word(int d, int mu);
+        return 24'((d << 14) + (mu << 4) + 8);
+    endfunction
+
+    // Largest distance of W from a word over the given cycles, read every 256 core cycles
+    task automatic track_delay(logic [23:0] target, int cycles, output real worst, output logic [23:0] last);
+        logic [31:0] data;
+        real distance;
+        worst = 0.0;
+        last = target;
+        for (int elapsed = 0; elapsed < cycles; elapsed += 256) begin
+            repeat (256) @(posedge clk);
+            reg_read(REG_DELAY, data);
+            last = data[23:0];
+            distance = delay_samples(last) - delay_samples(target);
+            if (distance < 0.0)
+                distance = -distance;
+            if (distance > worst)
+                worst = distance;
+        end
+    endtask
+
+    // Receiver gain 1.05 at 35 degrees, which keeps the observation peak under 8,191 (7,875 at most)
+    localparam real RX_MAGNITUDE = 1.05;
+    localparam real RX_DEGREES = 35.0;
+
+    function automatic real rx_i();
+        return RX_MAGNITUDE * $cos(RX_DEGREES * PI / 180.0);
+    endfunction
+
+    function automatic real rx_q();
+        return RX_MAGNITUDE * $sin(RX_DEGREES * PI / 180.0);
+    endfunction
+
+    // Inverse of a complex number as a Q2.14 word
+    function automatic logic [31:0] inverse_word(real re, real im);
+        real power;
+        power = re * re + im * im;
+        return q14_word(re / power, -im / power);
+    endfunction
+
+    // Delay loop alone at its reset gains, on an exactly matching observation
+    task automatic test_delay_hold();
+        logic [23:0] start_word;
+        logic [23:0] last;
+        real worst;
+
+        set_watchdog(12000);
+        reset_all();
+        start_tones(TONES_LOW, grid_delay(438, 341), rx_i(), rx_q());
+        start_word = grid_word(438, 341);
+        reg_write(REG_GAIN, inverse_word(rx_i(), rx_q()));
+        reg_write(REG_DELAY, 32'(start_word));
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_DELAY_ADAPT | CTRL_CONTINUOUS | CTRL_CAPTURE_START);
+
+        // Four LSBs leave room for the proportional path's jitter of one LSB and for rounding.
+        // An increment floored at KI 12 loses half an acc LSB per update, one W LSB in 512 cycles.
+        track_delay(start_word, 6144, worst, last);
+        if (worst * 16384.0 > 4.0)
+            report_error($sformatf("delay loop at its reset gains moved W from %0.5f to %0.5f, %0.1f LSBs at most",
+                                   delay_samples(start_word), delay_samples(last), worst * 16384.0));
+        check_tones_unclipped("delay hold");
+    endtask
+
+    // Delay loop alone with phase left on the gain output
+    task automatic test_detector_phase();
+        logic [23:0] start_word;
+        logic [23:0] last;
+        real worst;
+        real angle;
+        real turn_i;
+        real turn_q;
+
+        set_watchdog(20000);
+
+        // A: observation 0.9 at 124 degrees, gain and taps at reset
+        reset_all();
+        angle = 124.0 * PI / 180.0;
+        start_tones(TONES_HIGH, grid_delay(690, 91), 0.9 * $cos(angle), 0.9 * $sin(angle));
+        start_word = grid_word(690, 91);
+
+        // W starts 0.0125 sample (205 LSBs) above L - 1. A loop whose detector has turned over runs off
+        // from there within a few thousand cycles, where from L - 1 itself it would take far longer.
+        reg_write(REG_DELAY, 32'(start_word) + 205);
+        reg_write(REG_LOOP_GAINS, 32'h0000_CA30);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_DELAY_ADAPT);
+
+        // A loop that pulls W back never strays further than its start. 0.03 sample leaves room for any
+        // detector gain and for the jitter of KP 0.
+        track_delay(start_word, 4096, worst, last);
+        if (worst > 0.03)
+            report_error($sformatf("delay loop with 124 degrees on the gain output moved W from %0.4f to %0.4f",
+                                   delay_samples(start_word), delay_samples(last)));
+        check_tones_unclipped("124 degrees on the gain output");
+
+        // B: tones above the carrier, GAIN turned by -26 degrees and tap 0 by +26, so the pairs match
+        reset_all();
+        angle = -26.0 * PI / 180.0;
+        turn_i = $cos(angle);
+        turn_q = $sin(angle);
+        start_tones(TONES_UPPER, grid_delay(883, 743), rx_i(), rx_q());
+        start_word = grid_word(883, 743);
+        reg_write(REG_GAIN, q14_word((turn_i * rx_i() + turn_q * rx_q()) / (RX_MAGNITUDE * RX_MAGNITUDE),
+                                     (turn_q * rx_i() - turn_i * rx_q()) / (RX_MAGNITUDE * RX_MAGNITUDE)));
+        reg_write(eq_coef_address(CENTRE_TAP), q14_word(turn_i, -turn_q));
+        reg_write(REG_DELAY, 32'(start_word));
+        reg_write(REG_LOOP_GAINS, 32'h0000_CA20);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_DELAY_ADAPT);
+
+        track_delay(start_word, 3072, worst, last);
+        if (worst > 0.03)
+            report_error($sformatf("delay loop with -26 degrees on the gain output and tones above the carrier moved W from %0.4f to %0.4f",
+                                   delay_samples(start_word), delay_samples(last)));
+        check_tones_unclipped("tones above the carrier");
+    endtask
+
+    // Complex distance of a Q2.14 word from a value, relative to the value
+    function automatic real relative_error(logic [31:0] word, real re, real im);
+        real di;
+        real dq;
+        di = q14_value(word[15:0]) - re;
+        dq = q14_value(word[31:16]) - im;
+        return $sqrt((di * di + dq * dq) / (re * re + im * im));
+    endfunction
+
+    // Gain loop alone with the centre tap turned by -113 degrees
+    task automatic test_gain_turned_tap();
+        logic [31:0] tap;
+        logic [31:0] gain;
+        real tap_i;
+        real tap_q;
+        real product_i;
+        real product_q;
+        real power;
+        real optimum_i;
+        real optimum_q;
+
+        set_watchdog(12000);
+        reset_all();
+        start_tones(TONES_LOW, grid_delay(100, 205), rx_i(), rx_q());
+        tap = 32'hC516_E6FE;
+        reg_write(eq_coef_address(CENTRE_TAP), tap);
+        reg_write(REG_DELAY, 32'(grid_word(100, 205)));
+        reg_write(REG_LOOP_GAINS, 32'h0000_C6C8);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_GAIN_ADAPT | CTRL_CONTINUOUS | CTRL_CAPTURE_START);
+
+        // optimum 1 / (c_mc * receiver gain), 0.95 at 78 degrees
+        tap_i = q14_value(tap[15:0]);
+        tap_q = q14_value(tap[31:16]);
+        product_i = tap_i * rx_i() - tap_q * rx_q();
+        product_q = tap_i * rx_q() + tap_q * rx_i();
+        power = product_i * product_i + product_q * product_q;
+        optimum_i = product_i / power;
+        optimum_q = -product_q / power;
+
+        // 1% is well above the misadjustment of a noiseless match and the Farrow's error at the top tone.
+        // At GAIN_STEP 6 the error falls by e in about 1,250 cycles, 5 time constants in the run.
+        repeat (7000) @(posedge clk);
+        reg_read(REG_GAIN, gain);
+        if (relative_error(gain, optimum_i, optimum_q) > 0.01)
+            report_error($sformatf("GAIN %08h with tap 0 at %08h, expected %08h within 1%%", gain, tap,
+                                   q14_word(optimum_i, optimum_q)));
+        check_tones_unclipped("turned centre tap");
+    endtask
+
+    // Gain and taps adapting together: the centre tap keeps its written value and GAIN takes the
+    // observation's gain and phase
+    task automatic test_centre_tap_hold();
+        logic [31:0] gain;
+        logic [31:0] data;
+        real inverse_i;
+        real inverse_q;
+
+        set_watchdog(12000);
+        reset_all();
+        start_tones(TONES_LOW, grid_delay(100, 205), rx_i(), rx_q());
+        reg_write(eq_coef_address(CENTRE_TAP), 32'h0000_4000);
+        reg_write(REG_DELAY, 32'(grid_word(100, 205)));
+        // EQ_STEP 15 keeps tap 1 small while GAIN settles. Low tones make tap 1 and GAIN nearly
+        // interchangeable, so any share that tap 1 takes early on leaves GAIN off for a long time.
+        reg_write(REG_LOOP_GAINS, 32'h0000_F6C8);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_GAIN_ADAPT | CTRL_EQ_ADAPT);
+        inverse_i = rx_i() / (RX_MAGNITUDE * RX_MAGNITUDE);
+        inverse_q = -rx_q() / (RX_MAGNITUDE * RX_MAGNITUDE);
+
+        repeat (3000) @(posedge clk);
+        check_reg(eq_coef_address(CENTRE_TAP), 32'h0000_4000, '1, "centre tap while EQ_ADAPT is set");
+
+        // GAIN within 1% as for the turned tap. Tap 1 has nothing to correct and stays within 1% (164 LSBs).
+        repeat (3000) @(posedge clk);
+        check_reg(eq_coef_address(CENTRE_TAP), 32'h0000_4000, '1, "centre tap while EQ_ADAPT is set");
+        reg_read(REG_GAIN, gain);
+        if (relative_error(gain, inverse_i, inverse_q) > 0.01)
+            report_error($sformatf("GAIN %08h with the centre tap at 1.0, expected %08h within 1%%", gain,
+                                   q14_word(inverse_i, inverse_q)));
+        reg_read(eq_coef_address(1), data);
+        if (!near(data[15:0], 16'h0, 164) || !near(data[31:16], 16'h0, 164))
+            report_error($sformatf("tap 1 at %08h on a matched observation", data));
+        check_tones_unclipped("centre tap hold");
+    endtask
+
     // Run selection
 
-    initial begin : run
-        #1;
-        case (test_name)
-            "workload", "gaps", "delay_ramp", "delay_min", "delay_max": run_vectors(test_name);
+    // Monitors and sources back to their state at time 0, for the next test of a list
+    task automatic clear_bench_state();
+        source = SOURCE_IDLE;
+        ref_enable = 1'b1;
+        obs_enable = 1'b1;
+        stream_monitor_enable = 1'b0;
+        last_pair_tdata = '0;
+        compare_enable = 1'b0;
+        constant_check = 1'b0;
+        capture_tracking = 1'b0;
+        expect_core_blocked = 1'b0;
+        output_x_check = 1'b0;
+        pairs_seen = 0;
+        expect_index = 0;
+        stim_index = 0;
+        stim_done = 1'b0;
+        longest_gap = 0;
+        capture_number = 0;
+        capture_index = 0;
+        length_from.delete();
+        first_cycle_of.delete();
+        last_cycle_of.delete();
+    endtask
+
+    task automatic run_test(string name);
+        case (name)
+            "workload", "gaps", "delay_ramp", "delay_min", "delay_max": run_vectors(name);
             "core_reset": test_core_reset();
             "bus_reset": test_bus_reset();
             "readback": test_readback();
@@ -2177,8 +2801,30 @@ module fbrx_align_tb;
             "registers": test_registers();
             "shift": test_shift();
             "capture_length": test_capture_length();
-            default: report_error($sformatf("unknown test '%s'", test_name));
+            "one_bank_read": test_one_bank_read();
+            "reset_pending": test_reset_pending();
+            "reset_ready": test_reset_ready();
+            "delay_hold": test_delay_hold();
+            "detector_phase": test_detector_phase();
+            "gain_turned_tap": test_gain_turned_tap();
+            "centre_tap_hold": test_centre_tap_hold();
+            default: report_error($sformatf("unknown test '%s'", name));
         endcase
+    endtask
+
+    // +test takes a comma-separated list, each test from its own reset
+    initial begin : run
+        int first;
+        #1;
+        first = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+            if (i == test_name.len() || test_name[i] == ",") begin
+                if (first > 0)
+                    clear_bench_state();
+                run_test(test_name.substr(first, i - 1));
+                first = i + 1;
+            end
+        end
         finish_run();
     end
 
