@@ -4,7 +4,8 @@ SIM_BUILD   ?= build/tb
 SIM_THREADS ?= 4
 PDK_ROOT    ?= /opt/pdk
 
-SIM_TESTS     ?= workload gaps delay_ramp delay_min delay_max core_reset bus_reset readback busy_bank registers shift capture_length
+# The bench's runs as design.json lists them, a comma list of tests each
+SIM_TESTS     ?= $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1].split()[0] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_PERIOD_NS := 8.695
 
 # Further plusargs of every run, such as the test case folder of a patched copy
