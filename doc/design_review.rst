@@ -532,3 +532,57 @@ which release 1.5 does not have (row 35).
      - ``scripts/hold_flop.py`` on release 1.4's final DEF and spare list (run 20), and its planted faults (``make
        hold-flop-fault``): a flop moved onto the CTRL gate's leaf is chosen, and a list that disagrees with the
        layout is refused.
+   * - 36
+     - Found after release 1.4, not in the plan. A capture-memory read of bank 0 during a one-bank continuous
+       series (BANKS 0) is never granted, because the next capture takes pair 0 in the cycle after the last pair
+       and bank 0 is written in every cycle. The slave handles one transfer at a time, so the bus hangs.
+     - high
+     - An armed capture does not take pair 0 while a read of bank 0 waits for its bank. The read takes the cycle
+       after the last pair's write, and the series has a gap of one pair there.
+     - ``one_bank_read`` (run ``busy_bank,one_bank_read``), in the release run (run 22).
+   * - 37
+     - Found after release 1.4. A transfer taken whole before a core reset and not yet answered was performed after
+       the reset and answered OKAY, and READY learned of the core reset only at the next bus edge, so a channel
+       could be taken while the core was in reset.
+     - high
+     - The core reset takes effect one core cycle after the bus edge that sees its request, and READY is masked
+       from that edge. Every transfer held whole and unanswered when the reset takes effect is cancelled and ends
+       with SLVERR and read data 0.
+     - ``reset_pending``, ``reset_ready`` and the bench's handshake monitor in every run (run
+       ``core_reset,reset_pending,reset_ready``), in the release run (run 22).
+   * - 38
+     - Found after release 1.4. Every loop integrated a floored shift (``>>> KI``, ``>>> STEP``), which takes half
+       an LSB per update, so the delay loop walked off lock at its reset gains (0.029 sample in 250,000 cycles).
+     - high
+     - Every shifted increment that a loop integrates or adds is rounded to nearest.
+     - ``delay_hold`` (run ``gaps,delay_hold``) and the model's self-test, run 21 (``runs/r21_loop_repairs.rst``).
+   * - 39
+     - Found after release 1.4. The detector Re(diff * conj(dref)) scales with the cosine of the phase left on the
+       gain output and adds a term in its sine times the signal's mean frequency, so the delay loop walked or
+       settled off the true delay.
+     - high
+     - A power (envelope) early-late detector, which depends on neither. It needs a reference whose power varies.
+     - ``detector_phase`` (run ``delay_ramp,detector_phase``) and the model's self-test at four phases and two
+       spectra, run 21.
+   * - 40
+     - Found after release 1.4. The gain's regressor ``xf`` leaves out the turn of the centre tap, so beyond 90
+       degrees the gain loop runs away.
+     - high
+     - The gain's error is turned back by the quadrant nearest to the centre tap's phase, which keeps the exact
+       regressor's fixed point.
+     - ``gain_turned_tap`` (run ``delay_min,gain_turned_tap``) and the model's self-test, run 21
+       (``runs/r21_lms_repairs.rst``).
+   * - 41
+     - Found after release 1.4. With GAIN and the taps adapting together, only their product is fixed, and the split
+       wandered until the centre tap turned past 90 degrees and the delay loop left lock.
+     - high
+     - The centre tap is never adapted and keeps its written value, so GAIN holds the gain and phase.
+     - ``centre_tap_hold`` (run ``delay_max,centre_tap_hold``) and 6-million-cycle model runs, run 21. The
+       60-million-cycle runs of the finding were not repeated.
+   * - 42
+     - Found after release 1.4. The shift power window held tester data in only the first positions of each chain
+       and a capture pulse with stopped clock periods, below the required 50% scan data toggle.
+     - medium
+     - The bench fills every chain before the window, which then holds 400 shift cycles of random data at 20 ns.
+     - ``scripts/shift_toggles.py`` on the shift power run (``make shift-toggles``) and its planted faults, runs 21
+       and 22.
