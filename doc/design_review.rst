@@ -11,8 +11,10 @@ of rows 10 and 13 are built and measured in runs 07 and 08.
 
 The "covered by" column names the test or script that exercises each case and the run that shows it on the built
 design. Run 08 is the whole sign-off from a clean checkout, with the project's own checks on the final netlist and
-layout. The bench has eleven runs (``make sim``), which are ``workload``, ``gaps``, ``delay_ramp``, ``delay_min``,
-``delay_max``, ``core_reset``, ``bus_reset``, ``readback``, ``busy_bank``, ``registers`` and ``shift``. The
+layout. The bench has twelve runs (``make sim``), some of which hold several tests: ``workload``,
+``gaps,delay_hold``, ``delay_ramp,detector_phase``, ``delay_min,gain_turned_tap``, ``delay_max,centre_tap_hold``,
+``core_reset,reset_pending,reset_ready``, ``bus_reset``, ``readback``, ``busy_bank,one_bank_read``, ``registers``,
+``shift`` and ``capture_length``. The
 four-state reset check is ``make xcheck``. The five vector runs compare the RTL with vectors from the reference
 model, which stops with an error if data that was never received reaches a valid pair, an LMS update or a delay loop
 update.
