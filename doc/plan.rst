@@ -1038,7 +1038,8 @@ Groups
 
 The group of each unit is set in the top level. The bus side of ``lite_slave`` runs on the bus clock, which
 ``u_clk_mux_lite`` takes from G0 in test mode, so it sits in G0 with the two reset synchronizers. The core side of
-``lite_slave`` is in G2.
+``lite_slave`` is in G2. The pair stream's output registers in ``capture_ctrl`` take a clock input of their own
+and sit in G1, while the rest of the unit is in G0.
 
 .. list-table::
    :header-rows: 1
@@ -1048,19 +1049,21 @@ The group of each unit is set in the top level. The bus side of ``lite_slave`` r
      - Units and their scan flops
      - Share
    * - G0
-     - ``u_capture`` 1,403, bus side of ``u_lite`` 113, reset synchronizers 4
-     - 1,520 (34.1%)
+     - ``u_capture`` 1,340, bus side of ``u_lite`` 116, reset synchronizers 6
+     - 1,462 (34.1%)
    * - G1
-     - ``u_ref_delay_line`` 495, ``u_farrow`` 601, ``u_gain`` 160, ``u_timing_detector`` 248
-     - 1,504 (33.7%)
+     - ``u_ref_delay_line`` 495, ``u_farrow`` 601, ``u_gain`` 160, ``u_timing_detector`` 127, pair stream of
+       ``u_capture`` 66
+     - 1,449 (33.8%)
    * - G2
-     - core side of ``u_lite`` 115, ``u_delay_loop`` 139, ``u_equalizer`` 460, ``u_lms`` 720
-     - 1,434 (32.2%)
+     - core side of ``u_lite`` 118, ``u_delay_loop`` 139, ``u_equalizer`` 460, ``u_lms`` 656
+     - 1,373 (32.0%)
 
-The shares are those of run 02, and the counts per unit are as the scan share check (``scripts/check_scan.py``)
-lists them for the synthesized netlist. The check gives the same shares on the final netlist (run 08). The first
-assignment, with the ring in G0 and the register file and delay loop in G1, gave 47.8%, 25.8% and 26.5% and failed
-the check (run 02).
+The counts per unit are as the scan share check (``scripts/check_scan.py``) lists them for the synthesized netlist
+of release 1.6, and the check gives the same shares on the final netlist. The repaired timing detector has 121 flops
+fewer and the LMS engine 64, which left G0 at 35.7% with the whole capture controller in it, so the pair stream's
+66 flops moved to G1. The first assignment, with the ring in G0 and the register file and delay loop in G1, gave
+47.8%, 25.8% and 26.5% and failed the check (run 02).
 
 Each group must hold 31.7% to 35% of the scan flops. A group's flops switch on its own edge, so that share is also
 the share per edge, and the upper bound meets the specification's 35% per edge. The lower bound is one third less

@@ -9,6 +9,7 @@
 
 module capture_ctrl (
     input  logic         clk,
+    input  logic         stream_clk,
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         continuous,
@@ -148,19 +149,20 @@ module capture_ctrl (
         end
     end
 
-    // Pair stream
+    // Pair stream. Its registers take a clock of their own, so that the top level can put them into another
+    // shift group than the rest of the unit.
     logic stream_data_clk;
     logic stream_flag_clk;
 
     clock_gate u_stream_data_gate (
-        .clk         (clk),
+        .clk         (stream_clk),
         .enable      (cap_valid),
         .test_enable (scan_en),
         .gclk        (stream_data_clk)
     );
 
     clock_gate u_stream_flag_gate (
-        .clk         (clk),
+        .clk         (stream_clk),
         .enable      (cap_valid | m_axis_pair_tvalid),
         .test_enable (scan_en),
         .gclk        (stream_flag_clk)

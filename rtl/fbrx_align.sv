@@ -43,6 +43,7 @@ module fbrx_align #(
     // Shift group of each unit
     localparam int GROUP_LITE = 2;
     localparam int GROUP_CAPTURE = 0;
+    localparam int GROUP_STREAM = 1;
     localparam int GROUP_REF_DELAY_LINE = 1;
     localparam int GROUP_FARROW = 1;
     localparam int GROUP_GAIN = 1;
@@ -498,6 +499,7 @@ module fbrx_align #(
 
     capture_ctrl u_capture (
         .clk                 (group_clk[GROUP_CAPTURE]),
+        .stream_clk          (group_clk[GROUP_STREAM]),
         .rst_n               (core_rst_n),
         .scan_en             (scan_en),
         .continuous          (continuous),
