@@ -436,21 +436,48 @@ module fbrx_align_tb;
 
     // Handshakes against the core reset
 
-    // The core reset synchronizer as specified: two flops on clk, so the reset takes effect at the second
-    // core edge after rst_n falls and ends at the second after it rises.
-    logic   core_sync_first = 1'b0;
-    logic   core_sync_second = 1'b0;
+    // Core reset window from rst_n and the clocks. The bus side must see the request at a bus edge first, so
+    // the reset takes effect at core edge t + 3 when rst_n is first sampled low at a bus edge t, and at t + 4
+    // otherwise. It ends at t' + 2 for the first high sample t', but lasts at least one core cycle. A fall
+    // before the release keeps the window open until the next rise.
+    logic   rst_n_sampled = 1'b1;
+    longint window_start = -1;
+    longint window_end = -1;
+    bit     window_open = 1'b0;
     longint core_reset_edge = -1;
     longint core_release_edge = -1;
 
     always @(posedge clk) begin
-        if (core_sync_second === 1'b1 && core_sync_first !== 1'b1)
-            core_reset_edge <= core_cycle;
-        if (core_sync_second !== 1'b1 && core_sync_first === 1'b1)
-            core_release_edge <= core_cycle;
-        core_sync_second <= core_sync_first;
-        core_sync_first <= rst_n;
+        bit bus_edge;
+        bus_edge = (s_axil_aclk === 1'b1);
+
+        if (rst_n !== 1'b1 && rst_n_sampled === 1'b1) begin
+            if (!window_open) begin
+                window_start = core_cycle + (bus_edge ? 3 : 4);
+                window_open = 1'b1;
+            end
+            window_end = -1;
+        end
+        if (rst_n === 1'b1 && rst_n_sampled !== 1'b1 && window_open)
+            window_end = (core_cycle + 2 > window_start + 1) ? core_cycle + 2 : window_start + 1;
+        rst_n_sampled = rst_n;
+
+        if (window_open && core_cycle == window_start)
+            core_reset_edge = window_start;
+        if (window_open && core_cycle == window_end) begin
+            core_release_edge = window_end;
+            window_open = 1'b0;
+        end
     end
+
+    // True when a handshake at this bus edge falls between the start of the last core reset and the bus edge
+    // that sees its release. The readies can rise only after that edge, which is the first bus edge after
+    // the release, so at the latest two core edges after it.
+    function automatic bit in_reset_window(longint bus_edge);
+        if (window_start < 0 || bus_edge < window_start)
+            return 1'b0;
+        return window_end < 0 || bus_edge <= window_end + 2;
+    endfunction
 
     // Core edges of the last handshake on each channel, and of the bus edge that raised each response
     longint aw_edge = -1;
@@ -461,21 +488,18 @@ module fbrx_align_tb;
     logic   b_seen = 1'b0;
     logic   r_seen = 1'b0;
 
-    // Sampled just before a bus edge. No channel may be taken at an edge at which the core reset takes
-    // effect, inside the reset, or at the edge that ends it, because the bus side cannot have seen the
-    // release by then.
+    // Sampled just before a bus edge
     always @(negedge clk) begin
         if (s_axil_aclk === 1'b0) begin
             longint next_edge;
             next_edge = core_cycle + 1;
-            if (bus.monitor_enable && s_axil_aresetn === 1'b1 &&
-                (core_sync_first !== 1'b1 || core_sync_second !== 1'b1) &&
+            if (bus.monitor_enable && s_axil_aresetn === 1'b1 && in_reset_window(next_edge) &&
                 ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1) ||
                  (s_axil_arvalid && s_axil_arready === 1'b1)))
-                report_error($sformatf("transfer taken at core edge %0d while the core is in reset (aw %b w %b ar %b, reset from edge %0d)",
+                report_error($sformatf("transfer taken at core edge %0d while the core is in reset (aw %b w %b ar %b, reset from edge %0d to %0d)",
                                        next_edge, s_axil_awvalid && s_axil_awready,
                                        s_axil_wvalid && s_axil_wready, s_axil_arvalid && s_axil_arready,
-                                       (core_sync_second === 1'b1) ? next_edge : core_reset_edge));
+                                       window_start, window_end));
             if (s_axil_awvalid && s_axil_awready === 1'b1) aw_edge = next_edge;
             if (s_axil_wvalid && s_axil_wready === 1'b1) w_edge = next_edge;
             if (s_axil_arvalid && s_axil_arready === 1'b1) ar_edge = next_edge;
@@ -2375,12 +2399,16 @@ module fbrx_align_tb;
     endfunction
 
     // Drop rst_n so that the core reset takes effect at the given core edge, and raise it two core periods
-    // later. The synchronizer puts that edge two edges after the fall. We return once the release has
-    // taken effect, so that its edge is known to the checks.
+    // later. A reset never takes effect at a bus edge, so a bus edge moves it to the core edge after. We
+    // return once the release has taken effect, so that its edge is known to the checks.
     task automatic core_reset_at(longint reset_edge);
-        while (core_cycle < reset_edge - 2)
+        longint drop_cycle;
+        if (((reset_edge - core_cycle) % 2 == 1) == (s_axil_aclk === 1'b0))
+            reset_edge++;
+        drop_cycle = reset_edge - 4;
+        while (core_cycle < drop_cycle)
             @(negedge clk);
-        if (core_cycle != reset_edge - 2)
+        if (core_cycle != drop_cycle)
             report_error($sformatf("core reset meant for edge %0d placed too late", reset_edge));
         tdata_may_reset = 1'b1;
         rst_n = 1'b0;
@@ -2409,15 +2437,13 @@ module fbrx_align_tb;
         met = 0;
         for (int delay = 1; delay <= 16; delay++) begin
             reg_write(REG_CTRL, CTRL_CONTINUOUS);
+            // The slave is idle, so all three channels are taken at the second bus edge from here. The fall of
+            // rst_n is placed ahead of that edge, because the reset takes effect three or more core edges after it.
+            bus.sample_point();
+            accepted = core_cycle + 3;
             fork
                 bus.write_and_read(REG_GAIN, gain_word, REG_CTRL, write_resp, data, read_resp);
-                begin
-                    do
-                        bus.sample_point();
-                    while (!(s_axil_arvalid && s_axil_arready));
-                    accepted = core_cycle + 1;
-                    core_reset_at(accepted + delay);
-                end
+                core_reset_at(accepted + delay);
             join
             if (aw_edge != accepted || w_edge != accepted || ar_edge != accepted)
                 report_error($sformatf("write and read not taken together: aw %0d w %0d ar %0d", aw_edge, w_edge,
@@ -2450,10 +2476,13 @@ module fbrx_align_tb;
                 bus.finish_read(data, read_resp, done, 600);
                 bus.write(REG_GAIN, gain_word, 4'hF, write_resp);
                 begin
+                    // The ports are read as well as the edges, because the monitor may update those only after
+                    // this sampling point, and a reset three edges on must fall right here.
                     do
                         bus.sample_point();
-                    while (aw_edge < ar_edge || w_edge < ar_edge);
-                    accepted = (aw_edge > w_edge) ? aw_edge : w_edge;
+                    while (!((aw_edge >= ar_edge || (s_axil_awvalid && s_axil_awready)) &&
+                             (w_edge >= ar_edge || (s_axil_wvalid && s_axil_wready))));
+                    accepted = core_cycle + 1;
                     core_reset_at(accepted + delays[i]);
                 end
             join
