@@ -496,10 +496,11 @@ module fbrx_align_tb;
             if (bus.monitor_enable && s_axil_aresetn === 1'b1 && in_reset_window(next_edge) &&
                 ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1) ||
                  (s_axil_arvalid && s_axil_arready === 1'b1)))
-                report_error($sformatf("transfer taken at core edge %0d while the core is in reset (aw %b w %b ar %b, reset from edge %0d to %0d)",
+                report_error($sformatf("transfer taken at core edge %0d while the core is in reset (aw %b w %b ar %b, reset from edge %0d%s)",
                                        next_edge, s_axil_awvalid && s_axil_awready,
                                        s_axil_wvalid && s_axil_wready, s_axil_arvalid && s_axil_arready,
-                                       window_start, window_end));
+                                       window_start,
+                                       (window_end < 0) ? "" : $sformatf(" to %0d", window_end)));
             if (s_axil_awvalid && s_axil_awready === 1'b1) aw_edge = next_edge;
             if (s_axil_wvalid && s_axil_wready === 1'b1) w_edge = next_edge;
             if (s_axil_arvalid && s_axil_arready === 1'b1) ar_edge = next_edge;
