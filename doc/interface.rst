@@ -668,8 +668,9 @@ every capture starts again with pair 0 in bank 0, whatever the length of the one
 Adaptation hold
 ===============
 
-ADAPT_HOLD (CTRL[5]) was added for release 1.5, in the patched RTL only. Release 1.4's netlist reads 0 in bit 5 and
-ignores writes there. ``rst_n`` clears it like the other CTRL bits, and ``s_axil_aresetn`` alone leaves it. A CTRL
+ADAPT_HOLD (CTRL[5]) was added for release 1.5, in the patched RTL only. The netlists of releases 1.4 and 1.6 read
+0 in bit 5 and ignore writes there, and the rest of this section applies to release 1.5 alone. ``rst_n`` clears
+it like the other CTRL bits, and ``s_axil_aresetn`` alone leaves it. A CTRL
 read returns the written bits [5:0] at all times, so with RUN, the three adapt bits and ADAPT_HOLD set it reads
 0x2F, also during a hold.
 
