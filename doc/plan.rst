@@ -1651,7 +1651,8 @@ The coefficient estimator that reads the captures needs every pair of a capture 
 and it needs to read that state back afterwards. Up to release 1.4 the delay, gain and tap loops keep adapting
 through a capture. Release 1.5 adds CTRL[5] ADAPT_HOLD, which freezes the three loops for a capture armed while it
 is set. It is planned as a metal-only ECO on release 1.4's final layout, made in Metal1 and above with release
-1.4's spare cells. Releases 1.1, 1.2 and 1.4 stay as they are, and ``make`` still builds them exactly.
+1.4's spare cells. Releases 1.1, 1.2 and 1.4 stay as they are, and ``make signoff`` on the tree of commit
+``0d82f99`` builds them exactly.
 
 The function below is complete in the patched RTL, the model and the testbench. The layout is not. Release 1.4
 has no spare flop on a leaf that can hold the new bit (Flop choice), so the metal-only stage stops at its first
@@ -1907,3 +1908,51 @@ at the capture stack's west mouth) to the hold gates, and on to the delay loop's
 the hold-off load. No sink and no clock wire would change, so insertion, skew and the port budgets' reference
 register would stay release 1.4's. Scan: 4,465 design flops, the longest chain 376 against the shortest 371
 (1.3%). Power and drop within 1% of run 19d. Area unchanged, since no cell is added.
+
+
+Release 1.6: repairs on a new layout
+====================================
+
+Release 1.6 repairs seven faults found in release 1.4's function (*Design review*, rows 36 to 41) and the shift
+power workload (row 42). The repairs reach the bus side, the capture controller, the timing detector, the delay
+loop and the LMS engine, far more than spare cells can carry, so release 1.6 is made from the RTL again, with the
+flow of release 1.1 on its frozen outline: the same die and core, macro places, pin places, power grid, supply
+taps, shift groups, chain rules and constraints. ``rtl/`` now holds release 1.2's capture length with the repairs,
+and ``make signoff`` builds release 1.6 alone, from synthesis to GDS, with the ECO stage on sign-off's extraction
+and the whole sign-off of ``signoff/fbrx_align.toml`` under the block's own limits.
+
+Release 1.6 has no spare cells and no ADAPT_HOLD. Release 1.4's spare stage and release 1.5's patches are kept in
+the tree as they were (``flow/spare_cells.mk``, ``eco/``, ``signoff/fbrx_align_spare_cells.toml`` and
+``signoff/fbrx_align_adapt_hold.toml``) and run on the tree of commit ``0d82f99``. The release 1.5 model patch no
+longer applies to the repaired model.
+
+What changed
+------------
+
+* Capture memory (row 36). An armed capture does not take pair 0 while a read of bank 0 waits for its bank, so a
+  read during a one-bank continuous series is answered within 512 cycles and its access (Pairs, capture and
+  stream).
+* Core reset and the bus side (row 37). The core reset takes effect one core cycle after the bus edge that sees
+  its request, the readies are masked from that edge, and every transfer held whole and unanswered when the reset
+  takes effect ends with SLVERR and read data 0. The core synchronizer has two more flops behind its two-flop chain
+  (Resets).
+* Rounding (row 38). Every shifted increment that a loop integrates or adds rounds to nearest (Loop filter, LMS
+  engine).
+* Timing detector (row 39). A power early-late detector replaces Re(diff * conj(dref)) (Timing detector).
+* Gain loop and taps (rows 40 and 41). The centre tap is never adapted, and the gain's error is turned back by the
+  centre tap's quadrant (LMS engine).
+* Shift groups. The pair stream's 66 output registers move to G1, since the smaller detector and LMS engine left G0
+  over 35% (Groups).
+* Shift power (row 42). The bench fills every chain before the power window, which then holds 400 shift cycles of
+  random data, and ``scripts/shift_toggles.py`` measures the toggle share on the power run.
+
+Targets
+-------
+
+Release 1.6 is held to the block's own limits, as release 1.1 was, and to the own checks of ``make signoff``: scan
+shares and chains, the shift-hold proof, the scan shift simulation, clock insertion and skew at every corner, hold
+buffers, the frozen outline (``make final-outline`` compares die and core with it), supply taps, the four-state
+reset check, the toggle share of the shift window, equivalence of the final netlist and the hand-off's model
+comparison. It has no frozen or goals table of its own, because nothing of release 1.4's layout is kept but the
+outline and the flow's inputs.
+
