@@ -62,7 +62,7 @@
       "+test=delay_min,gain_turned_tap",
       "+test=delay_max,centre_tap_hold",
       "+test=core_reset,reset_pending,reset_ready",
-      "+test=bus_reset",
+      "+test=bus_reset,held_write",
       "+test=readback",
       "+test=busy_bank,one_bank_read",
       "+test=registers",

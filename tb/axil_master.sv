@@ -104,12 +104,12 @@ module axil_master (
         bready = 1'b0;
     endtask
 
-    // Raise AR and return once it is accepted, leaving RREADY high
-    task automatic start_read(input logic [15:0] address, output int start_cycle);
+    // Raise AR and return once it is accepted, leaving RREADY as given
+    task automatic start_read(input logic [15:0] address, output int start_cycle, input bit ready = 1'b1);
         drive_point();
         araddr = address;
         arvalid = 1'b1;
-        rready = 1'b1;
+        rready = ready;
         for (int cycle = 0; ; cycle++) begin
             sample_point();
             if (arready) break;
@@ -139,6 +139,30 @@ module axil_master (
                 break;
             end
         end
+        drive_point();
+        rready = 1'b0;
+    endtask
+
+    // For a read started with RREADY low: wait for RVALID, keep RREADY low for hold more bus cycles, then
+    // take R
+    task automatic take_read(input int hold, output logic [31:0] data, output logic [1:0] resp, output bit done);
+        done = 0;
+        data = 'x;
+        resp = 2'bxx;
+        for (int cycle = 0; !done; cycle++) begin
+            sample_point();
+            done = rvalid;
+            if (cycle > timeout_cycles) begin
+                report_error("read response never came");
+                return;
+            end
+        end
+        repeat (hold) sample_point();
+        drive_point();
+        rready = 1'b1;
+        sample_point();
+        data = rdata;
+        resp = rresp;
         drive_point();
         rready = 1'b0;
     endtask

@@ -485,6 +485,7 @@ module fbrx_align_tb;
     longint ar_edge = -1;
     longint b_edge = -1;
     longint r_edge = -1;
+    longint r_taken_edge = -1;
     logic   b_seen = 1'b0;
     logic   r_seen = 1'b0;
 
@@ -506,6 +507,7 @@ module fbrx_align_tb;
             if (s_axil_arvalid && s_axil_arready === 1'b1) ar_edge = next_edge;
             if (s_axil_bvalid === 1'b1 && !b_seen) b_edge = next_edge - 2;
             if (s_axil_rvalid === 1'b1 && !r_seen) r_edge = next_edge - 2;
+            if (s_axil_rvalid === 1'b1 && s_axil_rready) r_taken_edge = next_edge;
             b_seen = (s_axil_bvalid === 1'b1) && !s_axil_bready;
             r_seen = (s_axil_rvalid === 1'b1) && !s_axil_rready;
         end
@@ -2554,6 +2556,60 @@ module fbrx_align_tb;
         end
     endtask
 
+    // A GAIN write made whole while an ID read waits for RREADY, which is held back for one to six more bus
+    // cycles, so the write waits for an odd or even number of bus cycles before its turn. Alone it must take
+    // effect. With a core reset between its handshake and its turn it must end with SLVERR and leave GAIN at
+    // its reset value, also when it waits on for several bus cycles after the release.
+    task automatic test_held_write();
+        logic [31:0] data;
+        logic [31:0] gain_word;
+        logic [1:0] read_resp;
+        logic [1:0] write_resp;
+        bit done;
+        int start_cycle;
+        longint whole;
+        string what;
+
+        set_watchdog(8000);
+        reset_all();
+
+        for (int with_reset = 0; with_reset < 2; with_reset++) begin
+            for (int hold = 1; hold <= 6; hold++) begin
+                what = $sformatf("GAIN write held behind a read for %0d more bus cycles%s", hold,
+                                 with_reset ? " and a core reset" : "");
+                gain_word = 32'h0100_2000 + 32'(16 * with_reset + hold);
+                bus.start_read(REG_ID, start_cycle, 1'b0);
+                fork
+                    bus.write(REG_GAIN, gain_word, 4'hF, write_resp);
+                    begin
+                        bus.wait_cycles(4);
+                        if (with_reset) begin
+                            assert_core_reset();
+                            release_core_reset();
+                            bus.wait_cycles(4);
+                        end
+                        bus.take_read(hold, data, read_resp, done);
+                    end
+                join
+                bus.wait_cycles(2);
+                tdata_may_reset = 1'b0;
+
+                // the case is reached only if the write was whole before the read's response was taken
+                whole = (aw_edge > w_edge) ? aw_edge : w_edge;
+                if (!done || whole <= ar_edge || whole >= r_taken_edge)
+                    report_error($sformatf("%s: not held (read answered %b, edges ar %0d aw %0d w %0d r taken %0d)",
+                                           what, done, ar_edge, aw_edge, w_edge, r_taken_edge));
+                if (with_reset && !(met_by_reset(whole, b_edge) && b_edge > core_release_edge))
+                    report_error($sformatf("%s: whole at edge %0d and answered at %0d, core reset from %0d to %0d",
+                                           what, whole, b_edge, core_reset_edge, core_release_edge));
+
+                check_reset_response({what, ", the read"}, ar_edge, r_edge, read_resp, 1'b1, data, ID_VALUE);
+                check_reset_response(what, whole, b_edge, write_resp, 1'b0, 32'h0, 32'h0);
+                check_reg(REG_GAIN, with_reset ? GAIN_RESET : gain_word, '1, {"after the ", what});
+            end
+        end
+    endtask
+
     // Loops on six-tone streams
 
     typedef enum int {
@@ -2834,6 +2890,7 @@ module fbrx_align_tb;
             "one_bank_read": test_one_bank_read();
             "reset_pending": test_reset_pending();
             "reset_ready": test_reset_ready();
+            "held_write": test_held_write();
             "delay_hold": test_delay_hold();
             "detector_phase": test_detector_phase();
             "gain_turned_tap": test_gain_turned_tap();
