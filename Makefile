@@ -320,10 +320,19 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 	$(MAKE) xcheck
-	$(MAKE) xcheck-fault
+	$(MAKE) xcheck-caught
 	$(MAKE) sim
 	$(MAKE) model-check
 	@echo "ci: 10 passed, 0 failed"
+
+# The reset check must fail on the copy of rtl/ with tests/faults/xcheck_reset.patch
+.PHONY: xcheck-caught
+xcheck-caught:
+	mkdir -p $(SIM_BUILD)
+	if $(MAKE) --no-print-directory xcheck-fault > $(SIM_BUILD)/xcheck-caught.log 2>&1; then \
+		echo "xcheck-caught: the reset check passed the planted fault"; exit 1; fi
+	grep -qx 'XCHECK FAIL' $(SIM_BUILD)/xcheck-fault/xcheck/xcheck.log
+	@echo "xcheck-caught: the reset check fails on the planted fault"
 
 # The model's own checks and every vector case written again by the model and compared
 .PHONY: model-check
