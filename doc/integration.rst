@@ -103,10 +103,9 @@ BIST inputs are tied off inside the block, so the chip has no memory test access
 
 The tester must follow the protocol of the specification (Modes and scan test protocol). ``test_mode`` changes only
 while ``clk`` and ``s_axil_aclk`` are low, and ``clk`` is held low for one full period (20 ns) before and after
-every change of ``scan_en``. Shift runs at up to 50 MHz. The 12 chains hold 371 to 375 flops in release 1.2
-(run 16), where the ECO put its three new G2 flops into chain 10 and its three new G0 flops into chain 3, and 371
-or 372 in release 1.1 (run 02). Release 1.4 keeps release 1.2's chains, because its spare flops are on none (Spare
-cells). Each chain has its own ``scan_in`` and ``scan_out`` port. Every chain ends on a flop of the shift group G0,
+every change of ``scan_en``. Shift runs at up to 50 MHz. The 12 chains hold 357 flops each in release 1.6 (run
+22). In release 1.2 they held 371 to 375 (run 16) and in release 1.1 371 or 372 (run 02), and release 1.4 kept
+release 1.2's chains, because its spare flops are on none (Spare cells). Each chain has its own ``scan_in`` and ``scan_out`` port. Every chain ends on a flop of the shift group G0,
 whose clock has no stagger step, so ``scan_out`` follows the tester's edge at ``clk`` by the insertion delay and a
 clock to output. ``scan_out`` is low outside test mode.
 
@@ -144,9 +143,9 @@ after *k* + 1 rising edges of ``clk``. The flop at the last position drives ``sc
 with ``test_mode``, so its bit is at ``scan_out`` without a further edge. Every design flop of the netlist is on
 one chain, the spare flops are on none, and no chain runs from an earlier group into a later one. The scan shift
 simulation of the final netlist loads and unloads every chain, and the shares of flops that switch on each shift
-edge are 34.1%, 33.7% and 32.2%, of 4,458 flops in release 1.1 (run 14) and of 4,464 in release 1.2 (run 16).
-Release 1.4 has release 1.2's design flops and chains, and the simulation leaves its spare flops out of the
-shares.
+edge are 34.1%, 33.8% and 32.0% of 4,284 flops in release 1.6 (run 22). They were 34.1%, 33.7% and 32.2% of
+4,458 flops in release 1.1 (run 14) and of 4,464 in release 1.2 (run 16). Release 1.4 has release 1.2's design
+flops and chains, and the simulation leaves its spare flops out of the shares.
 
 
 Port budgets
@@ -244,7 +243,8 @@ At 1.25 times the functional power the block uses 0.83% of the 2% limit, which l
 Spare cells
 ===========
 
-Release 1.4 carries spare cells for a later metal-only fix. There are 108 clusters, one in every 160 um square
+Release 1.6 has no spare cells, and this section applies to release 1.4, which carries spare cells for a later
+metal-only fix. There are 108 clusters, one in every 160 um square
 that holds logic and more in the channels between the SRAMs, so that every functional cell lies within 160 um
 (Manhattan, cell centre) of a spare gate. A cluster holds one ``sg13g2_mux2_1``, two ``sg13g2_nand2_1``, two
 ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one ``sg13g2_xor2_1``, two ``sg13g2_inv_2``,
@@ -325,15 +325,13 @@ qualify.
 Hand-off
 ========
 
-``make handoff-1.4`` writes every view of release 1.4 into ``build/handoff-1.4`` from the spare stage's final
-layout and its sign-off run, as ``make signoff`` does after that sign-off. ``make handoff`` is kept for the newest
-release, 1.5, whose views would come from the metal-only stage's layout into ``build/handoff``. Release 1.5 has no
-layout, so ``make handoff`` stops on the missing final DEF. ``make handoff-1.2`` and ``make handoff-1.1`` write
-release 1.2's and release 1.1's views into ``build/handoff-1.2`` and ``build/handoff-1.1`` from their own final
-layouts, as ``make signoff`` does after each release's sign-off. Release 1.4's views differ from release 1.2's where the
-spare stage changed the layout: the GDS, the netlist, the SPEF, the models' arcs and the new spare list. Ports,
-pins, the SDC and the chains are the same. The figures of these notes are release 1.1's (run 14) where no other
-run is named, and release 1.4's own figures, the models' arc margins among them, are left to its release notes.
+``make handoff`` writes every view of release 1.6 into ``build/handoff`` from the final layout and its sign-off
+run, as ``make signoff`` does after that sign-off, and ``make handoff-faults`` checks that the model comparison
+rejects planted faults. Release 1.6 has no spare list. The views of releases 1.1, 1.2 and 1.4 come from ``make
+signoff`` on the tree of commit ``0d82f99`` (``make handoff-1.1``, ``handoff-1.2`` and ``handoff-1.4`` there).
+Release 1.6's ports, pins, pin order, outline and SDC are release 1.4's, while its netlist, chains, GDS, SPEF and
+models' arcs are its own. The figures of these notes are release 1.1's (run 14) where no other run is named, and
+release 1.6's own figures, the models' arc margins among them, are left to its release notes.
 ``MANIFEST.txt`` in that folder lists each file with its size.
 
 .. list-table::

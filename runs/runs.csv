@@ -44,3 +44,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 20d,e6ba1de (run 20c's build),make signoff-hold --record: release 1.5's part of make signoff on the final commit,,,,,,,38717,"exit 2 in 576 s from the flop choice (STOP); fbrx_align_adapt_hold SIGNOFF OPEN, 6 passed (bench 16 of 16, coverage, mutants), 7 figures recorded; 14 of 14 four-state runs; model and 8 cases pass; planted hold faults caught; reset check passes; synthesized netlist proved in 30 s; flop query, used spare and clock wiring fault runs pass (6, 9, 5)"
 20e,3223a29 (run 20c's build),signoff --release on release 1.4's configuration,+0.542,0,+0.087,0,0,757429,51150,"SIGNOFF PASS fbrx_align_spare_cells: 31 passed (release bars, records of run 19d), exit 0 in 2,281 s: release 1.4 stays signed off with the release 1.5 commits in place"
 21,30178be,synthesis,,,,,,541617,38281,"LMS repairs (fixed centre tap, turned gain error, rounded step): u_lms 7,100 cells against 7,089, block 38,281 against 38,287 on de5c1cf; simulator passes 7 runs, sign-off bench 16 of 16"
+21a,97e5957 (working build),"loop repairs in the model: rounded PI shifts, envelope detector",,,,,,,37812,"case 4: W 438.3337 after 3M cycles at the reset gains (release 1.4 rules 438.1193); 5A 124 and 156 degrees and 5B hold within 0.034 sample; 16 random-phase bring-ups end within 0.0015 sample"
+21b,c4d7d1e (working layout of de5c1cf),"shift power window on full chains",,,,,,,,"toggle share 41.3% mean on the old window, 50.00% mean and minimum on the new one; shift power 35.77 to 40.53 mW, drop VDD 0.405 to 0.458%, VSS 0.399 to 0.452%"
+22,fc6fb16,"release 1.6: make signoff --record from a fresh clone",+0.473,0,+0.088,0,0,719030,48918,"SIGNOFF PASS fbrx_align: 29 passed, exit 0 in 32 min; shift 38.8 mW, drop 0.431/0.428%; toggle share 50.00%; 357 flops a chain, 34.1/33.8/32.0%; final netlist proved, planted gate refuted; hand-off arcs within 0.021 ns"
