@@ -317,7 +317,8 @@ this database, release 1.5's ADAPT_HOLD (CTRL[5]), needs a flop that loads on ev
 its leaf must belong to the CTRL gate (``u_lite.u_ctrl_gate``), the core response gate or the core handshake gate
 of ``lite_slave``. Release 1.4 has no spare flop on any of them. The two spare flops in ``lite_slave`` sit on
 leaves of the command registers' gate, which opens one cycle before a command is performed. The fix was therefore
-not made, and the chain file and the patterns stay release 1.4's. ``make hold-flop`` runs the query
+not made, and the chain file and the patterns stay release 1.4's. ``make hold-flop`` on the tree of commit
+``0d82f99`` runs the query
 (``scripts/hold_flop.py``), which lists every spare flop with its gate, its enable and why it does or does not
 qualify.
 

@@ -1428,7 +1428,8 @@ checker refuses the spare flops because nothing gives them a known value after r
 
 The clusters, with the names and places of their gates and ties, are release 1.3's, and the gates are tied as
 before. What changes is how the spare flop is tied, which leaves may clock it and how far from its cluster it may
-stand. Release 1.3 stays buildable from its own commit (``b23cccd``), and ``make signoff`` builds releases 1.1, 1.2 and 1.4.
+stand. Release 1.3 stays buildable from its own commit (``b23cccd``), and ``make signoff`` on the tree of commit
+``0d82f99`` builds releases 1.1, 1.2 and 1.4.
 
 Ties
 ----
