@@ -24,7 +24,8 @@ repaired model.
 **Release 1.6 is signed off.** It is built from commit ``fc6fb16``. A fresh clone of that commit ran ``make signoff
 SIGNOFF_FLAGS=--record`` in 32 minutes with exit 0 and gave ``SIGNOFF PASS fbrx_align: 29 passed``, and ``signoff
 run signoff/fbrx_align.toml --release`` on the same build applied the release bars (run 22,
-``runs/r22_release_1_6.rst``). The commits after it change documents, records and the CI target only.
+``runs/r22_release_1_6.rst``) with ``SIGNOFF PASS fbrx_align: 30 passed``, the record 21 of 21. The commits after
+it change documents, records and the CI target only.
 
 
 Results

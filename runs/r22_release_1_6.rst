@@ -50,6 +50,10 @@ applied the release bars.
    PASS: every arc of every model is within 0.021 ns of the block or more pessimistic.
    handoff: 20 views in build/handoff, listed in MANIFEST.txt
 
+   signoff run signoff/fbrx_align.toml --release, 23 minutes:
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fbrx_align: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Results
 -------
 

@@ -50,7 +50,9 @@ same build. The later commits change documents, records and the CI target only.
 ## What is closed and what is open
 
 **Sign-off command.** Run 22 gave `SIGNOFF PASS fbrx_align: 29 passed` with `--record`, and `make signoff` ended
-with exit 0. RELEASE_VERDICT `signoff/pending` holds no row of release 1.6.
+with exit 0. On the same build, `signoff run signoff/fbrx_align.toml --release` gave `SIGNOFF PASS fbrx_align: 30
+passed` (record 21 of 21; not applicable: frozen, rebuilt, levels, faults) in 23 minutes: release 1.6 is signed
+off. `signoff/pending` holds no row of release 1.6.
 
 **Own checks.** On the final layout of run 22 the shift variant, the toggle share of the shift window (and its
 planted faults), the scan shift simulation through every chain, scan shares and chain lengths, the shift-hold proof,
