@@ -602,11 +602,12 @@ it leaves about +-0.03 sample of jitter on ``W`` with six tones at that level. B
 GAIN holds the gain and phase that turn the observation into the reference. The centre tap EQ_COEF_mc is never
 adapted and keeps the value last written to it (1.0 after reset). With EQ_ADAPT set the other taps adapt and take
 the shape of the observation around the centre tap, so their values are relative to it. Where the signal fills only
-part of the band, taps on both sides of the centre can also take a share of the in-band gain, and GAIN then differs
-from the observation's gain by that share. Software adapts gain and phase with GAIN_ADAPT and normally leaves the
-centre tap at 1.0. A centre tap written to another value scales and turns the path, and the adapted GAIN then
-divides by it. GAIN converges from any written value at any phase of the centre tap, for a centre tap magnitude of
-0.5 to 2 and within the step limits below. The optimum GAIN must lie within the Q2.14 range.
+part of the band, the taps beside the centre (at ``TAPS = 2`` the one older tap) can also take a share of the
+in-band gain, and GAIN then differs from the observation's gain by that share. Software adapts gain and phase with
+GAIN_ADAPT and normally leaves the centre tap at 1.0. A centre tap written to another value scales and turns the
+path, and the adapted GAIN then divides by it. GAIN converges from any written value at any phase of the centre
+tap, for a centre tap magnitude of 0.5 to 2 and within the step limits below. The optimum GAIN must lie within the
+Q2.14 range.
 
 A GAIN or EQ_COEF_k write sets the coefficient and its LMS accumulator, and adaptation continues from the written
 value. A write to DELAY, GAIN or EQ_COEF_k reloads the accumulator from the register's new value even where no byte

@@ -63,6 +63,6 @@ Open items
 * The mutant that leaves ``u_gain.product_ii`` without a reset survives, since no port shows it (run 22).
 * The timing detector's slope scales with the product of the two signal powers and with the spread of the
   envelope's spectrum, and a constant-envelope reference gives it nothing to lock to.
-* With three or more taps and a signal that fills part of the band, the taps beside the centre can take a share
-  of the in-band gain, so GAIN then differs from the observation's gain by that share.
+* With a signal that fills part of the band, the taps beside the centre can take a share of the in-band gain,
+  so GAIN then differs from the observation's gain by that share.
 * The coupled loops were run for 6 million cycles in the model, not for the 60 million of the finding.

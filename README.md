@@ -73,8 +73,8 @@ Still open or weak:
 - The timing detector's slope scales with the product of the two signal powers and with the envelope's bandwidth,
   and a constant-envelope reference gives it nothing to lock to (`doc/interface.rst`, DELAY). The coupled loops
   were run for 6 million cycles in the model, not for the 60 million of the finding (run 21).
-- With three or more taps and a signal that fills part of the band, the taps beside the centre can take a share
-  of the in-band gain, so GAIN then differs from the observation's gain by that share.
+- With a signal that fills part of the band, the taps beside the centre can take a share of the in-band gain,
+  so GAIN then differs from the observation's gain by that share.
 - The shift toggle share is exactly 50.00% because six of the twelve `scan_in` bits change on every cycle, so the
   check cannot tell a slightly low rate from the intent. Its per-cycle step reads the sign-off command's activity
   folder and fails if that changes. Glitch power is not counted in either workload.
