@@ -86,9 +86,10 @@ Resets
 in any order. Each is synchronized inside the block on its own clock, for assertion as well as release.
 ``s_axil_aresetn`` takes effect at the second rising edge of ``s_axil_aclk`` after the port goes low, and ``rst_n``
 at the fourth or fifth rising edge of ``clk``, one core edge after the bus edge at which the bus side sees it, so
-``rst_n`` needs both clocks running. After a ``rst_n`` pulse shorter than five core periods the core reset takes
-effect after the port has risen, and a transfer offered before the first bus edge after the rise can still be taken
-and end with SLVERR. Each reset must stay low for at least two periods of its own clock.
+``rst_n`` needs both clocks running. After a ``rst_n`` pulse shorter than three core periods, and after one shorter
+than five depending on its phase, the core reset takes effect after the port has risen, and a transfer offered
+before the first bus edge after the rise can then still be taken and end with SLVERR. Each reset must stay low for
+at least two periods of its own clock.
 
 Either reset may be asserted alone. During a core reset the bus side holds its READY outputs low and answers a
 transfer already accepted with SLVERR. During a bus reset the core keeps running with its registers unchanged. The
