@@ -23,7 +23,9 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 # edge, where the supply pins land on it.
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 50.0 \
   -offset 20.0 -extend_to_boundary
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 8.0 -spacing 4.0 -pitch 100.0 \
+# The kit's rule TM2.bR asks 5.0 um beside a TopMetal2 line wider than 5.0 um
+# over a parallel run of more than 50 um, which each VDD and VSS pair has.
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 8.0 -spacing 5.0 -pitch 100.0 \
   -offset 20.0
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
