@@ -21,6 +21,12 @@ SUPPLY_TAP_SHARES = (1 / 6, 1 / 2, 5 / 6)
 # 50 um strap pitch away
 SUPPLY_TAP_TOLERANCE_UM = 25.0
 CENTRE_TOLERANCE = 0.02
+# The kit's rule TM2.bR: 5.0 um of space beside a TopMetal2 line wider than 5.0 um, where the two run side by
+# side for more than 50 um. The supply straps are the only TopMetal2 lines.
+WIDE_LINE_LAYER = "TopMetal2"
+WIDE_LINE_UM = 5.0
+WIDE_LINE_RUN_UM = 50.0
+WIDE_LINE_SPACE_UM = 5.0
 
 # Upper and lower SRAM of each facing pair
 PAIRS = [
@@ -155,7 +161,77 @@ def read_def(path):
         r"(?:ROUTED|NEW)\s+(\w+)\s+\d+(?:\s+\+\s+\w+\s+\w+)*\s+\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*\(",
         special))
     supply_layers |= set(re.findall(r"RECT\s+(\w+)\s+\(", special))
-    return die, rows, components, pins, blockages, supply_layers
+    return die, rows, components, pins, blockages, supply_layers, supply_shapes(special, units)
+
+
+def supply_shapes(special, units):
+    """Every supply wire and rectangle as (layer, box in um). A special wire's ends are flush with its points."""
+    shapes = []
+    point = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)"
+    for match in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)((?:\s+\+\s+\w+\s+\w+)*)\s+((?:" + point + r"\s*)+)",
+                             special):
+        layer, width = match.group(1), float(match.group(2)) / units
+        points = []
+        for x, y in re.findall(point, match.group(4)):
+            last = points[-1] if points else (None, None)
+            points.append((last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units))
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            if y1 == y2:
+                shapes.append((layer, (min(x1, x2), y1 - width / 2, max(x1, x2), y1 + width / 2)))
+            elif x1 == x2:
+                shapes.append((layer, (x1 - width / 2, min(y1, y2), x1 + width / 2, max(y1, y2))))
+    for match in re.finditer(r"RECT\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", special):
+        x1, y1, x2, y2 = (float(value) / units for value in match.groups()[1:])
+        shapes.append((match.group(1), (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+    return shapes
+
+
+def merged_lines(boxes):
+    """Boxes joined where they share a band and touch end to end, so that a strap drawn in pieces is one line."""
+    lines = []
+    for horizontal in (True, False):
+        bands = {}
+        for box in boxes:
+            key = (box[1], box[3]) if horizontal else (box[0], box[2])
+            span = (box[0], box[2]) if horizontal else (box[1], box[3])
+            bands.setdefault(key, []).append(span)
+        for key, spans in bands.items():
+            spans.sort()
+            joined = [list(spans[0])]
+            for low, high in spans[1:]:
+                if low <= joined[-1][1] + 1e-6:
+                    joined[-1][1] = max(joined[-1][1], high)
+                else:
+                    joined.append([low, high])
+            for low, high in joined:
+                box = (low, key[0], high, key[1]) if horizontal else (key[0], low, key[1], high)
+                if box not in lines:
+                    lines.append(box)
+    return lines
+
+
+def wide_line_spacing(shapes):
+    """Pairs of lines on WIDE_LINE_LAYER, one wider than WIDE_LINE_UM, closer than WIDE_LINE_SPACE_UM over a run
+    of more than WIDE_LINE_RUN_UM: (violations as (gap, run, box, box), the smallest such gap or None)."""
+    lines = merged_lines([box for layer, box in shapes if layer == WIDE_LINE_LAYER])
+    found, closest = [], None
+    for i, a in enumerate(lines):
+        for b in lines[i + 1:]:
+            if min(a[2] - a[0], a[3] - a[1]) <= WIDE_LINE_UM and min(b[2] - b[0], b[3] - b[1]) <= WIDE_LINE_UM:
+                continue
+            gap_x, gap_y = max(a[0], b[0]) - min(a[2], b[2]), max(a[1], b[1]) - min(a[3], b[3])
+            if gap_y > 0 and gap_x < 0:
+                gap, run = gap_y, -gap_x
+            elif gap_x > 0 and gap_y < 0:
+                gap, run = gap_x, -gap_y
+            else:
+                continue
+            if run <= WIDE_LINE_RUN_UM:
+                continue
+            closest = gap if closest is None else min(closest, gap)
+            if gap < WIDE_LINE_SPACE_UM - 1e-6:
+                found.append((gap, run, a, b))
+    return found, closest
 
 
 def placed_box(location, orient, width, height):
@@ -192,7 +268,7 @@ def main():
     results = Results()
     settings = read_settings(args.config)
     cells, sites = read_lefs(args.lef)
-    die, rows, components, pins, blockages, supply_layers = read_def(args.def_file)
+    die, rows, components, pins, blockages, supply_layers, shapes = read_def(args.def_file)
 
     if not rows or not components or not pins:
         print("FAIL read: the DEF has no rows, components or pins")
@@ -380,6 +456,24 @@ def main():
         results.check(f"supply pins {name}", ok,
                       f"north {' '.join(f'{x:.1f}' for x in sorted(taps['north']))}, "
                       f"south {' '.join(f'{x:.1f}' for x in sorted(taps['south']))}, {others} elsewhere")
+
+    # Supply: space beside the wide lines
+    wide = [box for layer, box in shapes
+            if layer == WIDE_LINE_LAYER and min(box[2] - box[0], box[3] - box[1]) > WIDE_LINE_UM]
+    found, closest = wide_line_spacing(shapes)
+    if not wide:
+        results.check(f"{WIDE_LINE_LAYER} wide-line space", False, f"no {WIDE_LINE_LAYER} supply line wider than "
+                      f"{WIDE_LINE_UM:g} um was read")
+    else:
+        detail = (f"{len(wide)} lines wider than {WIDE_LINE_UM:g} um; closest neighbour over a run of more than "
+                  f"{WIDE_LINE_RUN_UM:g} um at " + ("none" if closest is None else f"{closest:.2f} um")
+                  + f", at least {WIDE_LINE_SPACE_UM:g} um")
+        if found:
+            gap, run, a, b = min(found)
+            detail += (f"; {len(found)} closer, first {gap:.2f} um over {run:.1f} um between "
+                       f"({a[0]:.2f}, {a[1]:.2f}, {a[2]:.2f}, {a[3]:.2f}) and ({b[0]:.2f}, {b[1]:.2f}, {b[2]:.2f}, "
+                       f"{b[3]:.2f})")
+        results.check(f"{WIDE_LINE_LAYER} wide-line space", not found, detail)
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 0 if results.failed == 0 else 1
