@@ -588,3 +588,11 @@ which release 1.5 does not have (row 35).
      - The bench fills every chain before the window, which then holds 400 shift cycles of random data at 20 ns.
      - ``scripts/shift_toggles.py`` on the shift power run (``make shift-toggles``) and its planted faults, runs 21
        and 22.
+   * - 43
+     - Found after release 1.6 was first built. The VDD and VSS straps of each TopMetal2 pair, 8.0 um wide, ran
+       4.0 um apart over 2,546 um, below the 5.0 um of the kit's rule TM2.bR, in 16 places. The sign-off command's
+       DRC does not report that rule.
+     - medium
+     - The straps of a pair are 5.0 um apart. Width, pitch and supply pins stay as they were.
+     - Floorplan check (``scripts/check_floorplan.py``, ``make pnr-check``) on the placed design, closest 5.00 um,
+       and its planted fault at 4.0 um (``make pnr-check-faults``), run 23.

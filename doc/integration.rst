@@ -147,7 +147,7 @@ after *k* + 1 rising edges of ``clk``. The flop at the last position drives ``sc
 with ``test_mode``, so its bit is at ``scan_out`` without a further edge. Every design flop of the netlist is on
 one chain, the spare flops are on none, and no chain runs from an earlier group into a later one. The scan shift
 simulation of the final netlist loads and unloads every chain, and the shares of flops that switch on each shift
-edge are 34.1%, 33.8% and 32.0% of 4,284 flops in release 1.6 (run 22). They were 34.1%, 33.7% and 32.2% of
+edge are 34.1%, 33.8% and 32.0% of 4,284 flops in release 1.6 (run 23). They were 34.1%, 33.7% and 32.2% of
 4,458 flops in release 1.1 (run 14) and of 4,464 in release 1.2 (run 16). Release 1.4 has release 1.2's design
 flops and chains, and the simulation leaves its spare flops out of the shares.
 

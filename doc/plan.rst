@@ -997,6 +997,14 @@ and five sixths of the die width, each over the nearest TopMetal1 strap of its r
 pin positions. The supply tap check finds six VDD and six VSS pins on the built design (run 08). A pin sits at most
 22.16 um from its point at a sixth, a half or five sixths of the width, since it moves to the nearest strap.
 
+The TopMetal1 straps are 4.0 um wide, a VDD and a VSS strap 4.0 um apart every 50 um. The TopMetal2 straps are
+8.0 um wide, a VDD and a VSS strap 5.0 um apart every 100 um, since the kit's rule TM2.bR asks 5.0 um of space
+beside a TopMetal2 line wider than 5.0 um where the two run side by side for more than 50 um. The sign-off command's
+DRC does not report that rule. The kit's deck measures it as a separation from all of TopMetal2 to its wide part,
+where the wide line's own edge lies on the wide part's edge and shields it from the neighbour, so the deck finds no
+marker even at 4.0 um (run 23). The floorplan check therefore holds every TopMetal2 supply line to the rule on the
+placed design. No signal is routed on TopMetal2, so the final layout's TopMetal2 is the grid of the placed design.
+
 The specification's limit is 2% per rail at 1.25 times the power of the worst workload. Since static drop scales
 with current, we hold it at 2% / 1.25 = 1.6% at the workload's own power, which is what sign-off measures. There
 are two workloads.

@@ -48,3 +48,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 21b,c4d7d1e (working layout of de5c1cf),"shift power window on full chains",,,,,,,,"toggle share 41.3% mean on the old window, 50.00% mean and minimum on the new one; shift power 35.77 to 40.53 mW, drop VDD 0.405 to 0.458%, VSS 0.399 to 0.452%"
 22,fc6fb16,"release 1.6: make signoff --record from a fresh clone",+0.473,0,+0.088,0,0,719030,48918,"SIGNOFF PASS fbrx_align: 29 passed, exit 0 in 32 min; shift 38.8 mW, drop 0.431/0.428%; toggle share 50.00%; 357 flops a chain, 34.1/33.8/32.0%; final netlist proved, planted gate refuted; hand-off arcs within 0.021 ns"
 22a,fc6fb16 (run 22's build),signoff --release on signoff/fbrx_align.toml,+0.473,0,+0.088,0,0,719030,48918,"SIGNOFF PASS fbrx_align: 30 passed (release bars, record 21 of 21), 23 min: release 1.6 signed off"
+23,a62350d,"release 1.6: TopMetal2 straps of a pair 5.0 um apart; make signoff --record from a fresh clone",+0.520,0,+0.088,0,0,718735,48488,"SIGNOFF PASS fbrx_align: 29 passed, exit 0 in 33 min; floorplan check closest TopMetal2 wide-line neighbour 5.00 um (16 pairs at 4.00 um on its planted fault); shift 39.0 mW, drop 0.431/0.430%; toggle share 50.00%; skew slow 0.525 ns; final netlist proved, planted gate refuted; hand-off arcs within 0.021 ns"
+23a,a62350d (run 23's build),signoff --release on signoff/fbrx_align.toml,+0.520,0,+0.088,0,0,718735,48488,"SIGNOFF PASS fbrx_align: 30 passed (release bars, record 21 of 21), 19 min: release 1.6 signed off"

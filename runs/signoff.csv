@@ -5,19 +5,19 @@ fbrx_align,bench_shift_end_ns,66620
 fbrx_align,bench_shift_start_ns,58620
 fbrx_align,bench_window_end_ns,105749
 fbrx_align,bench_window_start_ns,4199.7
-fbrx_align,cell_area_um2,719030
+fbrx_align,cell_area_um2,718735
 fbrx_align,core_area_um2,4.17125e+06
 fbrx_align,die_area_um2,4.35538e+06
-fbrx_align,excepted_endpoints,18252
+fbrx_align,excepted_endpoints,18250
 fbrx_align,exceptions,18
-fbrx_align,hold_slack_ns,0.087543
+fbrx_align,hold_slack_ns,0.087968
 fbrx_align,max_delays_ns,28.695
 fbrx_align,period_ns,8.695
-fbrx_align,power_mw,52.5828
-fbrx_align,setup_slack_ns,0.472501
+fbrx_align,power_mw,52.7903
+fbrx_align,setup_slack_ns,0.520489
 fbrx_align,synth_cells,37847
-fbrx_align,timed_endpoints,43117
-fbrx_align,wire_length_um,2.72795e+06
+fbrx_align,timed_endpoints,43116
+fbrx_align,wire_length_um,2.69782e+06
 fbrx_align_adapt_hold,bench_cycles,12293
 fbrx_align_adapt_hold,bench_samples_per_cycle,1
 fbrx_align_adapt_hold,bench_shift_end_ns,58740
