@@ -144,8 +144,8 @@ The test command, which CI runs, is:
 It runs the testbench with mutants and coverage through the sign-off command, synthesis, the flow through global
 placement, the equivalence checker on the placed netlist, the early sign-off on the placed design, the project's
 own checks with their planted faults, the four-state reset check and its planted fault, every bench run in the
-four-state simulator, and the model's self-test and vector check. A clean clone of `2071a0c` ran it in 5 minutes
-(293 s, `ci: 10 passed, 0 failed`) beside the release run.
+four-state simulator, and the model's self-test and vector check. A clean clone of `efcf0c7` ran it in 6 minutes
+(357 s, `ci: 10 passed, 0 failed`) with an empty HOME.
 
 `make signoff` is the one way the signed-off layout is made. From a clean checkout it synthesizes, runs the flow to
 GDS, extracts the routed design with the sign-off command's parasitics check (`make eco`, into
